@@ -39,7 +39,7 @@ Sizes
    * - count
      - 32 bits in each replica, saturate or wrap
    * - replay buffer
-     - 6 entries of 241 bits, head included
+     - 5 entries of 241 bits, head included (head and 4 queue entries)
    * - readout FIFO
      - 6 entries of 257 bits, ahead of a one-beat register slice
 
@@ -217,12 +217,36 @@ vector can use the credit at edge 6. The loop is 6 edges long, and 6 credits kee
 high for conflict-free traffic. With 5 credits the intake runs at 5 vectors in 6 cycles. The path
 to the ready register holds only the 3-bit count and about 30 um of wire.
 
-The credits bound the vectors in stages 0 to 4 to six. While the head is held, stages 1 to 3 keep
-moving and drain into the buffer, so all six can end in it, and the buffer has 6 entries with the
-head among them. An entry holds a valid bit and, per lane, a valid bit, the index and the
-increment (1 + 8 x 30 = 241 bits). The buffer can never overflow, whatever the bank pattern. The
-worst vector, 8 distinct bins in one bank, holds the head for 4 cycles. Any register added to the
-credit loop adds one edge, and the count and the buffer must then grow with it.
+The credits bound the vectors in stages 0 to 4, the replay buffer included, to six. The buffer
+is a head and a queue behind it, and its depth follows from three facts:
+
+- a vector loaded into the head at edge 4 after its accept (edge 0) stays there for one round
+  per cycle, at most ROUNDS = ceil(``LANES`` / 2) cycles: 4 at 8 lanes, all distinct bins in one
+  bank, two lanes a round;
+- its credit comes back at the edge it leaves the head, and the ready register lets the next
+  vector in one edge later;
+- a vector goes into the queue only while the head is held or the queue is not empty.
+
+Let the queue hold ``CREDITS`` - 1 = 5 vectors beside the head at some edge t. Then all six
+credits are in the head and the queue, and the youngest vector, taken at edge a, entered the queue
+by t, so t >= a + 4. No credit came back between a and t, since all six vectors taken by a are still
+there. If the head vector was loaded at or before a, it has stayed at least t - a + 1 >= 5 cycles,
+more than ROUNDS. If it was loaded after a, the head was empty before it (a vector leaving would
+have given back a credit), so the queue was empty then too, and only the vectors taken between
+that load minus 3 and a can have entered the queue since: at most 3. Both cases are impossible,
+so the queue never holds more than ``CREDITS`` - 2 = 4 vectors, while ROUNDS is no more than the 4
+edges from accept to the head. The bound is reached: with every vector's active lanes in one bank
+and ``vec_valid`` held high, one credit comes back every 4 cycles, the vector it lets in spends
+those 4 cycles in stages 0 to 3, and the head, that vector and 4 queued vectors hold the six
+credits.
+
+The allocator computes the depth from ``CREDITS`` and ``LANES`` this way (``QUEUE`` = 4 entries
+behind the head, ``DEPTH`` = 5 with the head) and keeps the assertion that no vector is written
+into a full queue. The first full pass had 5 queue entries, of which the fifth was never written;
+it was removed after that pass (review finding R-1). An entry holds a valid bit and, per lane, a
+valid bit, the index and the increment (1 + 8 x 30 = 241 bits). The worst vector, 8 distinct bins
+in one bank, holds the head for 4 cycles. Any register added to the credit loop adds one edge, and
+the count and the buffer must then be derived again.
 
 Bank update pipeline
 ~~~~~~~~~~~~~~~~~~~~
