@@ -71,7 +71,20 @@ set core_height [expr {round(($aspect_ratio * $die_width - 2 * $margin) / $row_h
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "scan-mapped cells %.1f um2 (%d scan flops), padding %.1f um2, macros %.1f um2" \
   $cell_area $flop_count $padding_area $macro_area]
-puts [format "outline %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "derived outline %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+# after RTL freeze the outline is the frozen one, whatever the netlist gives
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  foreach {length step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+      stop [format "the frozen outline %.3f x %.3f um leaves a core off the site grid" $die_width $die_height]
+    }
+  }
+  puts [format "frozen outline %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

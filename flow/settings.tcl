@@ -1,5 +1,8 @@
 # floorplan
 set utilization 0.52
+# outline fixed at RTL freeze (die width and height in um); the floorplan stage still derives the
+# outline from the netlist and prints it beside the frozen one
+set frozen_die {90.45 135.54}
 set aspect_ratio 1.5
 set macro_halo 2.0
 set stripe_gap 6.0
