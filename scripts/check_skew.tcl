@@ -50,7 +50,46 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
     }
     set parasitics "extracted with [file tail [setting SKEW_RCX_RULES]]"
 }
-with_output_to_variable annotation {report_parasitic_annotation}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+
+# Drivers left without parasitics must be on nets without loads (unread inputs, unused outputs),
+# since a loaded net without them would be timed as ideal wire.
+set unannotated {}
+set partial {}
+set loaded {}
+set section ""
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $name -> partially]} {
+        set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+        continue
+    }
+    if {$name eq ""} continue
+    if {$section eq ""} {
+        puts "check_skew: cannot check: unread line in the annotation report: $name"
+        exit 2
+    }
+    set net [get_nets -quiet $name]
+    if {[llength $net] == 0} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            puts "check_skew: cannot check: unannotated driver $name is neither a pin nor a port"
+            exit 2
+        }
+        set net [get_nets -quiet -of_objects $pin]
+    }
+    lappend $section $name
+    if {[llength $net] == 0} continue
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
+        [get_ports -quiet -of_objects $net -filter "direction==output"]]
+    if {[llength $loads]} { lappend loaded "$name ([llength $loads] loads)" }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count] \
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count] \
+    || $unannotated_count != [llength $unannotated] || $partial_count != [llength $partial]} {
+    puts "check_skew: cannot check: the annotation report was not read in full"
+    exit 2
+}
 
 set clock [get_clocks -quiet $clock_name]
 if {[llength $clock] == 0} {
@@ -96,7 +135,7 @@ proc say {text} {
     puts $::out $text
 }
 say "corner $corner, clock $clock_name, period [format %.1f $period] ps, parasitics $parasitics"
-say "parasitics: [join [lmap line [split [string trim $annotation] \n] { string trim $line }] { }]"
+say "parasitics: [llength $unannotated] drivers unannotated and [llength $partial] partially, [llength $loaded] of them with loads"
 if {[dict size $times] == 0} {
     say "no clock arrival found at any sink"
     say "SKEW ERROR"
@@ -128,6 +167,10 @@ if {[llength $missing]} {
 }
 if {[llength $macros] == 0} {
     say "no macro clock pin named $macro_pins was found"
+    set failed 1
+}
+if {[llength $loaded]} {
+    say "unannotated drivers with loads, timed without wire: [join [lrange $loaded 0 9] {, }]"
     set failed 1
 }
 set verdict [expr {$skew <= $target_ps ? "pass" : "FAIL"}]
