@@ -82,7 +82,7 @@ ci:
 doc/layout.png: $(PNR_DIR)/route.png
 	convert $< -resize 640x -colors 128 $@
 
-signoff: final views checks check_floorplan
+signoff: final checks handoff check_floorplan
 	scripts/vt_share $(FINAL_DEF)
 	signoff run $(CONFIG)
 

@@ -47,32 +47,128 @@ $(FINAL_GDS): $(PNR_DIR)/gds.sha256
 	    || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
 	@tail -n 2 $(PNR_DIR)/gds.log
 
-# hand-off views: abstract, a Liberty model of each corner, netlist, parasitics, constraints, layout
+# hand-off views: abstract, a Liberty model of each corner and the constraints of each mode
 VIEWS_DIR = $(PNR_DIR)/views
 VIEWS_SDC = $(VIEWS_DIR)/model.sdc
-VIEW_ENV = PLATFORM_DIR=$(PNR_KIT) FLOW_DIR=flow RESULTS_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) \
-    SDC_FILES=$(VIEWS_SDC) MODES=func
+VIEW_ENV = PLATFORM_DIR=$(PNR_KIT) FLOW_DIR=flow RESULTS_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/corners.tcl flow/checks.tcl
 
 # the models leave out the driving cell of the ports, which would count into every arc
 $(VIEWS_SDC): $(PNR_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-VIEW_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(VIEWS_SDC) flow/views.tcl flow/corners.tcl
-
-$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef &: $(VIEW_INPUTS)
-	$(VIEW_ENV) CORNERS=slow $(ROUTER) flow/views.tcl > $(VIEWS_DIR)/slow.log 2>&1 \
+$(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP).lef &: $(VIEW_INPUTS) $(VIEWS_SDC) flow/views.tcl
+	$(VIEW_ENV) SDC_FILES=$(VIEWS_SDC) MODES=func CORNERS=slow $(ROUTER) flow/views.tcl > $(VIEWS_DIR)/slow.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/slow.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEW_INPUTS)
-	$(VIEW_ENV) CORNERS=fast $(ROUTER) flow/views.tcl > $(VIEWS_DIR)/fast.log 2>&1 \
+$(VIEWS_DIR)/$(TOP)_FF.lib: $(VIEW_INPUTS) $(VIEWS_SDC) flow/views.tcl
+	$(VIEW_ENV) SDC_FILES=$(VIEWS_SDC) MODES=func CORNERS=fast $(ROUTER) flow/views.tcl > $(VIEWS_DIR)/fast.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/fast.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP).%: $(PNR_DIR)/final.%
+# constraints that stand alone, with the port budgets resolved on the routed tree of both corners
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(PNR_SDC) $(SHIFT_SDC) flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	$(VIEW_ENV) SDC_FILES=$(PNR_SDC) SHIFT_SDC_FILES=$(SHIFT_SDC) MODES=$* HANDOFF_SDC=$@ \
+	    $(ROUTER) flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
-VIEWS = $(addprefix $(VIEWS_DIR)/$(TOP),_slow.lib _fast.lib .lef .v .spef .sdc .gds)
+# the hand-off folder, which stands without the build
+HANDOFF_DIR = build/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef _SS.lib _FF.lib _func.sdc _shift.sdc)
+HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v _SS.spef _FF.spef) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/rules.rpt
+copy_view = mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	$(copy_view)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	$(copy_view)
+
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
+	$(copy_view)
+
+# one set of extraction rules serves every corner, so both corners carry the same parasitics
+$(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/$(TOP)_FF.spef: $(PNR_DIR)/final.spef
+	$(copy_view)
+
+$(HANDOFF_DIR)/rules.rpt: $(or $(CHECKS_DIR),build/checks)/rules.passed
+	mkdir -p $(@D) && cp $(<D)/rules.rpt $@
+
+# checks of the hand-off: the reserved tracks in the abstract, the arcs of the models, and each
+# mode's constraints read alone in a fresh session on the hand-off netlist
+READBACK_TIMER = sta -no_init -no_splash -threads 4 -exit
+READBACK_ENV = PLATFORM_DIR=$(PNR_KIT) FLOW_DIR=flow HANDOFF_DIR=$(HANDOFF_DIR)
+
+$(VIEWS_DIR)/abstract.passed: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DEF) scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def $(FINAL_DEF) --lef $< \
+	    --report $(VIEWS_DIR)/abstract.rpt
+	touch $@
+
+MODEL_CHECK_INPUTS = $(addprefix $(HANDOFF_DIR)/$(TOP),_SS.lib _FF.lib .v _func.sdc)
+
+$(VIEWS_DIR)/model.passed: $(MODEL_CHECK_INPUTS) scripts/check_model.py scripts/check_abstract.py
+	$(PYTHON) scripts/check_model.py $(addprefix --liberty $(HANDOFF_DIR)/$(TOP),_SS.lib _FF.lib) \
+	    --netlist $(HANDOFF_DIR)/$(TOP).v --top $(TOP) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) \
+	    --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc --report $(VIEWS_DIR)/model.rpt
+	touch $@
+
+$(VIEWS_DIR)/sdc_%.passed: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_SS.spef \
+    flow/readback_netlist.tcl
+	! grep -nE '^\s*(source|read_sdc)\b' $<
+	$(READBACK_ENV) READBACK_CORNER=SS READBACK_MODE=$* $(READBACK_TIMER) flow/readback_netlist.tcl \
+	    > $(VIEWS_DIR)/sdc_$*_SS.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/sdc_$*_SS.log; exit 1; }
+	grep -h -A2 '^readback' $(VIEWS_DIR)/sdc_$*_SS.log
+	touch $@
+
+HANDOFF_CHECKS = $(addprefix $(VIEWS_DIR)/,abstract.passed model.passed sdc_func.passed sdc_shift.passed)
+
+# list of the files, with the commit they were built from
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF) $(HANDOFF_CHECKS)
+	{ echo "henan_hist hand-off views"; \
+	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null \
+	      || echo ', built with uncommitted changes')"; \
+	  echo; \
+	  printf '%-22s %-44s %s\n' file view 'corner or mode' \
+	    $(TOP).gds 'layout with the cells merged' - \
+	    $(TOP).v 'routed netlist with the scan chains' - \
+	    $(TOP).lef 'abstract: size, pins, obstructions by layer' - \
+	    $(TOP)_SS.lib 'timing model' 'SS, func' \
+	    $(TOP)_FF.lib 'timing model' 'FF, func' \
+	    $(TOP)_SS.spef 'parasitics' 'SS' \
+	    $(TOP)_FF.spef 'parasitics, equal to those of SS' 'FF' \
+	    $(TOP)_func.sdc 'constraints' 'func' \
+	    $(TOP)_shift.sdc 'constraints' 'shift' \
+	    rules.rpt 'manufacturability rules report' -; \
+	  echo; \
+	  tail -q -n 1 $(VIEWS_DIR)/abstract.rpt $(VIEWS_DIR)/model.rpt $(HANDOFF_DIR)/rules.rpt; \
+	  grep -h -A2 '^readback' $(VIEWS_DIR)/sdc_func_SS.log $(VIEWS_DIR)/sdc_shift_SS.log; \
+	  echo; \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF)); } > $@
+	cat $@
+
+handoff: $(HANDOFF_DIR)/MANIFEST
+
+# Read-back of the hand-off, a recorded run outside CI: the abstract and model in a small top
+# level beside the routed netlist in the same place, and each mode's constraints at both corners.
+READBACK_DIR = $(VIEWS_DIR)/readback
+
+readback: $(HANDOFF_DIR)/MANIFEST flow/readback_model.tcl flow/readback_top.v flow/readback_netlist.tcl
+	@mkdir -p $(READBACK_DIR)
+	for corner in SS FF; do \
+	  $(READBACK_ENV) READBACK_CORNER=$$corner READBACK_VIEW=model openroad -no_init -no_splash -threads 4 -exit \
+	      flow/readback_model.tcl > $(READBACK_DIR)/model_$$corner.log 2>&1 || exit 1; \
+	  $(READBACK_ENV) READBACK_CORNER=$$corner READBACK_VIEW=netlist $(READBACK_TIMER) \
+	      flow/readback_model.tcl > $(READBACK_DIR)/netlist_$$corner.log 2>&1 || exit 1; \
+	  for mode in func shift; do \
+	    $(READBACK_ENV) READBACK_CORNER=$$corner READBACK_MODE=$$mode $(READBACK_TIMER) \
+	        flow/readback_netlist.tcl > $(READBACK_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	grep -h -A4 '^check_setup\|^readback' $(READBACK_DIR)/*.log
+
+.PHONY: handoff readback
+
+VIEWS = $(addprefix $(VIEWS_DIR)/$(TOP),_SS.lib _FF.lib .lef _func.sdc _shift.sdc)
 
 # picture of the routed layout
 $(PNR_DIR)/route.png: $(FINAL_DEF) flow/final_image.tcl

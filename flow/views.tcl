@@ -8,11 +8,12 @@ read_spef $::env(RESULTS_DIR)/final.spef
 
 # one corner a session, so that each view has its own corner's clock to output times
 set corner [lindex $corners 0]
+set process [dict get {slow SS fast FF} $corner]
 set views $::env(VIEWS_DIR)
-write_timing_model -scene func_$corner -library_name henan_hist_$corner $views/henan_hist_$corner.lib
+write_timing_model -scene func_$corner -library_name henan_hist_$process $views/henan_hist_$process.lib
 
-# The abstract keeps the block's wires as they lie, with little bloat, so that the M7 tracks the
-# block leaves free stay open to the routing above it.
+# The abstract keeps every shape as drawn. Grown or merged M7 shapes come within the wide-metal
+# spacing of the tracks that the block leaves free, and would close them to the routing above.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 1 $views/henan_hist.lef
+  write_abstract_lef -bloat_factor 0 $views/henan_hist.lef
 }
