@@ -137,5 +137,15 @@ checks-cases: $(SIM_CELLS)
 	    --bench $(CASES_DIR)/chain_no_lockup_tb.v --summary $(CASES_DIR)/chain_no_lockup.json; test $$? -eq 1
 	$(call checks_simulate,scripts/reset_xcheck_tb.sv tests/cases/reset/unreset_ready.v,reset_xcheck_tb) \
 	    > $(CASES_DIR)/unreset_ready.log 2>&1; test $$? -ne 0 && grep '^XCHECK FAIL' $(CASES_DIR)/unreset_ready.log
+	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
+	    --lef tests/cases/abstract/clean.lef --report $(CASES_DIR)/abstract_clean.rpt
+	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
+	    --lef tests/cases/abstract/blocked.lef --report $(CASES_DIR)/abstract_blocked.rpt; test $$? -eq 1
+	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
+	    --lef tests/cases/abstract/crowded.lef --report $(CASES_DIR)/abstract_crowded.rpt; test $$? -eq 1
+	$(PYTHON) scripts/check_model.py --liberty tests/cases/model/clean.lib --netlist tests/cases/model/case.v \
+	    --top model_case $(addprefix --lef ,$(CELL_LEFS)) --report $(CASES_DIR)/model_clean.rpt
+	$(PYTHON) scripts/check_model.py --liberty tests/cases/model/missing_arc.lib --netlist tests/cases/model/case.v \
+	    --top model_case $(addprefix --lef ,$(CELL_LEFS)) --report $(CASES_DIR)/model_missing_arc.rpt; test $$? -eq 1
 
 .PHONY: check-rules check-skew scan-shift reset-xcheck reset-xcheck-netlist checks checks-cases
