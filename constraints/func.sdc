@@ -63,10 +63,6 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_registers] 
 # rst_n is asserted asynchronously, so it has no hold or removal relation to the clock
 set_false_path -hold -from [get_ports rst_n] -to [all_registers]
 
-# hresetn is also captured by the core's reset synchronizer, asserted asynchronously, so that
-# path is bounded to one fabric period from the fabric clock edge
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] 2500
-
 # clk and hclk are asynchronous. Paths between them end at a synchronizer's first stage or at
 # registers that a synchronized request loads, so only the delay is bounded, to one core period.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 1111

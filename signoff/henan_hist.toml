@@ -47,10 +47,10 @@ reason = "core reset, asserted asynchronously and released through a reset synch
 
 [[crossing]]
 scheme = "reset"
-from = ["hresetn"]
+from = ["u_cdc.fabric_reset_taken_n"]
 to = ["u_cdc.u_fabric_reset_seen.*"]
 modes = ["func"]
-reason = "fabric reset as seen by the core, asserted asynchronously and released through the core's reset synchronizer"
+reason = "fabric reset as taken by the fabric at an hclk edge, asserted asynchronously in the core and released through the core's reset synchronizer"
 
 [[crossing]]
 scheme = "other"
