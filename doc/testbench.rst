@@ -1,0 +1,264 @@
+Henan-HIST testbench
+====================
+
+The testbench ``henan_hist_tb`` drives every port of one ``henan_hist`` and checks what
+*Henan-HIST interface* states, against a reference model of the bin counts and of the fabric's
+register file (``tb/hist_model.sv``). It was written from that document and from *Henan-HIST
+plan*, not from the RTL, and it reaches no signal inside the design. The core clock runs at the
+period that ``+period_ns`` gives (1.111 ns in every sign-off run), and ``hclk`` runs at 2.49 to
+2.51 ns with a start phase that depends on the run, so the two clocks drift against each other.
+
+A run is chosen with ``+test=NAME``. ``+seed=N`` changes the random traffic and moves ``hclk``
+by 0.61 ns per step against ``clk``. A run ends with the line ``BENCH PASS``, or with one
+``BENCH FAIL`` line for each error and a count. A watchdog in every run turns a hang into a
+failure, and the tenth error ends the run.
+
+Sign-off builds the bench in Verilator and runs the twelve entries of the bench's plusargs in
+``design.json`` (``make bench``, which also runs the coverage and mutant checks). The same runs
+pass in the four-state simulator named in ``tools/README.rst``, with the RTL, the cell and SRAM
+models in ``sim/`` and the same plusargs.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - check
+   * - readout stream
+     - every beat against the model, bin by bin; ``m_axis_tlast`` on the last beat only; beats
+       back to back while ``m_axis_tready`` stays high; a beat and its ``m_axis_tlast`` held
+       until taken; no ``m_axis_tvalid`` outside a READOUT and no vector taken during one
+   * - vector intake
+     - ``vec_ready`` and ``m_axis_tvalid`` never unknown, low at every ``clk`` edge while
+       ``rst_n`` is low and 1 ps after it falls; ``vec_ready`` rises 125 to 170 cycles after the
+       core reset (longer when the reset configuration differs)
+   * - AHB-Lite
+     - ``hresp`` OKAY; exactly one wait state on a read; ``hrdata`` 0 outside a read's last
+       cycle; no wait state on a write while the channel is idle, at most 40 otherwise; every
+       register read back against the register model
+   * - STATUS
+     - CORE_IN_RESET against the core's reset and init sweep; BUSY against pending messages and
+       commands; DONE and ABORTED only where a command or a core reset allows them; DROPPED
+       within 150 ns of a dropped lane; DROPPED and SATURATED never without an event; BUSY at 0
+       after a command only with DONE or ABORTED, and with SATURATED where the readout
+       overflowed; REFUSED exactly where a command or a BIN_COUNT value must be refused
+   * - the RTL's assertions
+     - one-hot forward selects, no vector written into a full replay queue, no credit returned
+       with every credit home, no readout FIFO overrun, no sweep meeting traffic in a pipeline
+
+The timing bounds of the STATUS checks (150 ns to an event, 800 ns for a configuration to
+settle, 1.2 us after a reset) are the bench's reading of "within a few cycles of both clocks" in
+*Henan-HIST interface*.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - stimulus
+     - what it shows
+   * - ``test=workload``
+     - 2,000 vectors back to back, two distinct bins in every bank, then a READOUT
+     - ``vec_ready`` never falls after the init sweep; 8.0 increments per cycle (the figures
+       ``increments_per_cycle`` and ``cycles``); the activity for power
+   * - ``test=merge``
+     - repeated bins within a vector, every lane on one bin at 0xFFFF, masked lanes on the index
+       of an active lane, the same bin in consecutive vectors on each replica with 0 to 4 idle
+       cycles, eight bins of one bank, every pair of lanes on one bin at full rate, random
+       traffic with gaps and withdrawn offers
+     - merging, forwarding (DR-8, DR-12), ``vec_ready`` held high with at most two bins per bank,
+       stalls of at most 64 cycles with more
+   * - ``test=counts``
+     - with SATURATE at 1 and then at 0: one replica past 2^32, exactly 2^32 - 1 and 2^32 in one
+       replica and in the sum of both, each replica past the top, the sum past the top
+     - both overflow rules on partial counts; STATUS polled back to back until BUSY falls shows
+       DONE and SATURATED (DR-19)
+   * - ``test=bincount``
+     - BIN_COUNT of 8 and 1,024, an index at BIN_COUNT on each lane, refused values, byte writes,
+       CONFIG, BIN_COUNT and READOUT back to back over 12 rounds, BIN_COUNT written during a
+       stalled READOUT
+     - DROPPED, the range check, refusal, ordering on the channel (DR-1), a readout unchanged by
+       a configuration written during it
+   * - ``test=readout``
+     - full readouts with ``m_axis_tready`` high and with stalls of 5 to 60 cycles, one vector and
+       two readouts, READOUT against full-rate traffic with and without held vectors, BIN_COUNT
+       and READOUT in consecutive transfers
+     - one beat per cycle (DR-5), the second readout all zeros (DR-9), the first beat at most 10
+       cycles after the last vector taken (DR-7)
+   * - ``test=commands``
+     - CLEAR against counts, CTRL of 0x3 and 0x0, commands while another runs or stalls,
+       configuration writes against sustained traffic, SATURATE changed with counts present,
+       W1C writes of DONE while polling
+     - refusal, wait states behind a configuration (DR-16), clearing on a new setting (DR-18)
+   * - ``test=ahb``
+     - reset values, byte and halfword writes, unselected and IDLE transfers, sticky bits set and
+       cleared one at a time, 300 random transfers
+     - the register map and byte lanes against the register model
+   * - ``test=reset_core`` (seeds 1 and 2)
+     - a core reset in mid-traffic, commands during a core reset, a core reset during a stalled
+       READOUT, 16 pulses of 0.4 and 1.0 ns over a command handshake, a release with
+       ``test_mode`` at 1
+     - ports closed in reset, ABORTED, configuration sent again (DR-2, DR-3, DR-17); with
+       ``test_mode`` at 1, ``vec_ready`` rises fewer cycles after ``rst_n`` than without it
+   * - ``test=reset_fabric`` (seeds 1 and 3)
+     - a fabric reset in mid-traffic, accesses in the first and second ``hclk`` cycle after
+       ``hresetn``, a READOUT in the first four cycles, 24 resets over the message handshakes, a
+       fabric reset during a stalled READOUT
+     - reset configuration restored, no message lost or repeated (DR-2, DR-3, DR-16, DR-17)
+   * - ``test=queue_worst``
+     - 320 vectors back to back with every lane on a distinct bin of one bank, 300 vectors over
+       one to three banks with repeated bins, masked lanes, gaps and withdrawn offers, and 200
+       more with BIN_COUNT at 512
+     - ``vec_ready`` follows the credit loop at every edge; the replay queue reaches its bound of
+       4 and never exceeds it (DR-6); counts against the model after each part
+
+Replay queue run
+----------------
+
+The replay queue behind the allocator's head holds at most ``CREDITS`` - 2 = 4 vectors, as
+derived in *Henan-HIST plan*, section "Intake credits and replay buffer", and vectors that put
+every lane in one bank, taken back to back, fill it. Run ``test=queue_worst`` drives that case
+with ``vec_valid`` held high and checks the bound from the intake port.
+
+While the intake is enabled, the bench steps its own copy of the credit loop and the replay
+buffer at every ``clk`` edge. A vector taken at edge 0 reaches stage 3 at edge 3 and enters the
+head, or the queue when the head is held or the queue is not empty. It stays in the head for one
+cycle for every two lanes of its fullest bank, counting only active lanes of distinct bins below
+BIN_COUNT, and its credit comes back with its last round. ``vec_ready`` is then high whenever a
+credit is left. The bench compares ``vec_ready`` with this loop at every edge, so the queue
+occupancy that it keeps is the one that the port shows. The run fails when ``vec_ready``
+differs, when the queue holds more than 4 vectors, when a vector reaches a full queue, when the
+queue never reaches 4 in the first part, or when a count differs at the readout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - vectors
+     - cycles
+     - queue peak
+     - cycles with 4 queued
+   * - one bank per vector
+     - 320
+     - 1,306
+     - 4
+     - 945
+   * - one to three banks
+     - 300
+     - about 660
+     - 4
+     - about 45
+   * - BIN_COUNT 512
+     - 200
+     - about 400
+     - 4
+     - 3 to 6
+
+The first part is the same in Verilator and in the four-state simulator. The other two depend on
+the simulator's random numbers.
+
+The checks were seen to fail on bad inputs, each in a scratch copy of the repository:
+
+- With the queue one entry short (``QUEUE = CREDITS - 3`` in ``hist_alloc``), the RTL's
+  assertion that no vector is written into a full queue fires about 259 ns into this run, in
+  Verilator and in the four-state simulator. In the four-state simulator the bench then reports
+  ``vec_ready`` against the credit loop at 269.66 ns and a queue of 5 at 274.11 ns. Runs
+  ``test=merge``, ``test=readout`` and ``test=reset_fabric`` trip the same assertion.
+- With four active lanes per vector in the first part, the queue peaks at 3 and the run fails
+  because the bound is never reached.
+- With the bench's bound lowered to 3, the checks on a full queue and on the bound fail at
+  258.54 ns in the four-state simulator.
+
+A further scratch run compared the bench's queue with the allocator's own count
+(``u_alloc.queue_count``) at every cycle of this run. The two agreed in all 2,386 cycles, and the
+allocator's count peaked at 4. That comparison reaches inside the design, so it is not part of the
+bench.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. On the RTL of commit
+53fabd4, the bench catches 27 of 30 (one more proved equivalent) and 18 of 20 (two more proved
+equivalent), against bars of 26 and 14. Seven mutants survived the earlier draw on the RTL
+before that commit. Of these, 30 is now caught because the queue has four entries, and 106 by a
+check added to ``test=reset_core``. The five that survive change nothing that *Henan-HIST
+interface* fixes at the ports or in the registers, as the table explains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 65
+
+   * - number
+     - change
+     - outcome
+   * - 5
+     - ``u_cdc``: the link-up level in ``core_resetting`` taken as always 1
+     - Survives, and changes only wait states that the interface leaves free. After a core reset,
+       the fabric's view of the core (``core_resetting``) then ends when the reset release is seen,
+       instead of when the core's link is up again. In that interval the core's ready level from
+       ``hist_ctrl`` is still low, because the init sweep lasts 128 core cycles and the link restart
+       about 20 ns, so CORE_IN_RESET reads 1 and BUSY 0 either way, and commands are refused either
+       way. The only change at the ports is that the fabric launches its configuration message a few
+       cycles early. The core still takes it only once its link is up, with the same content and
+       order, and a write in that interval may see wait states for it. *Henan-HIST interface* allows
+       wait states whenever the channel holds a message and does not fix when the channel restarts.
+       In seven bench runs with a scratch probe inside the design, the interval lasted at most 22.6
+       ns and the ready level was low in every cycle of it.
+   * - 12
+     - ``u_pipe_7.u_sram``: read enable stuck at 1
+     - Survives, equivalent. The SRAM then reads every cycle. Its read data is used only in the
+       cycle after a read that the pipeline or the readout issued (by the forward selects and by
+       the readout's replica sum), and those reads take place in both designs at the same edges
+       and addresses, so no count, beat or STATUS bit can differ.
+   * - 23
+     - ``u_alloc.queue_may_write``: the test for a non-empty queue taken as always true
+     - Survives, equivalent. The queue entry under the write pointer is then clocked whenever the
+       queue is not full, not only when a vector may arrive. That entry is free whenever the queue
+       is not full, so the extra write only changes an entry that no read takes before a real
+       write replaces it. The only effect is clock power.
+   * - 30
+     - ``u_alloc.queue_may_write`` stuck at 1 for entry 0
+     - Caught by ``test=merge``. With four entries, entry 0 is clocked while the queue is full and
+       overwrites the front vector.
+   * - 99
+     - ``u_readout``: the condition that loads ``rule_saturate`` at a READOUT's start inverted
+     - Survives, equivalent. ``rule_saturate`` then follows the core's SATURATE in every cycle
+       but the start cycle. The core installs a new SATURATE only between commands, at least one
+       edge before a READOUT starts, and never during one, so both copies hold the same value
+       whenever the readout sums replicas. The same scratch runs found the two equal in every
+       readout cycle.
+   * - 106
+     - ``u_core_reset``: the ``test_mode`` bypass of the reset synchronizer removed
+     - Caught by ``test=reset_core``. With ``test_mode`` at 1, the bench releases ``rst_n`` and
+       expects ``vec_ready`` to rise earlier than after a functional release (130 cycles against
+       132). The mutant gives the same count both times.
+   * - 108
+     - ``u_cdc.u_fabric_reset_seen``: the second stage of the synchronizer loses its
+       asynchronous reset
+     - Survives, and changes only timing that the interface leaves free. The core then sees
+       ``hresetn`` fall at its next ``clk`` edge instead of at once, so for at most one core cycle
+       it may still take a message or raise a status handshake. Its consumers are all registers on
+       ``clk``, and the same outcome arises in the original when the message's request crosses one
+       core cycle earlier, which the synchronizers' own uncertainty allows. *Henan-HIST interface*
+       lets a message written just before ``hresetn`` falls run or be dropped, and a status event
+       raised then be reported or lost, so no port or register shows the difference. The release
+       edge is unchanged.
+
+Gate-level runs
+---------------
+
+Sign-off's gate-level check ran all twelve runs on the synthesized and the final netlist then in
+the build folder, each from three random starts and from all ones, and all 24 items passed.
+
+Not checked
+-----------
+
+The bench does not check the exact number of wait states after a core reset or the exact cycle at
+which a message is taken near a fabric reset, because *Henan-HIST interface* leaves both open.
+This is where mutants 5 and 108 survive. It checks the replay queue through the intake port only,
+and the comparison with the allocator's own count was made in a scratch run, not in sign-off.
