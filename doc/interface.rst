@@ -330,7 +330,9 @@ Resets
 ------
 
 The two domains have their own resets, and each may be asserted alone, at any time and for any
-length (one cycle of either clock or less included).
+length (one cycle of either clock or less included). ``rst_n`` acts asynchronously. ``hresetn``
+acts at each rising edge of ``hclk`` at which it is low, in both domains, so a pulse that holds no
+such edge is ignored by the whole block.
 
 A core reset (``rst_n`` low) forces ``vec_ready`` and ``m_axis_tvalid`` low at once and discards
 every vector in flight and any readout in progress. After ``rst_n`` rises, the core clears all bins

@@ -235,7 +235,11 @@ more than ROUNDS. If it was loaded after a, the head was empty before it (a vect
 have given back a credit), so the queue was empty then too, and only the vectors taken between
 that load minus 3 and a can have entered the queue since: at most 3. Both cases are impossible,
 so the queue never holds more than ``CREDITS`` - 2 = 4 vectors, while ROUNDS is no more than the 4
-edges from accept to the head. The bound is reached: with every vector's active lanes in one bank
+edges from accept to the head. No vector arrives at a full queue either, even at an edge where the
+head takes one from it. Such a vector would be the youngest of six, taken at edge a with the head
+vector loaded exactly at a (it leaves 4 cycles later). The vector that left the head at a then held
+its credit up to a, so six credits were out after edge a - 1, and the ready register, loaded from
+that count, refused the vector at a. The bound is reached: with every vector's active lanes in one bank
 and ``vec_valid`` held high, one credit comes back every 4 cycles, the vector it lets in spends
 those 4 cycles in stages 0 to 3, and the head, that vector and 4 queued vectors hold the six
 credits.
@@ -243,7 +247,7 @@ credits.
 The allocator computes the depth from ``CREDITS`` and ``LANES`` this way (``QUEUE`` = 4 entries
 behind the head, ``DEPTH`` = 5 with the head) and keeps the assertion that no vector is written
 into a full queue. The first full pass had 5 queue entries, of which the fifth was never written;
-it was removed after that pass (review finding R-1). An entry holds a valid bit and, per lane, a
+it was removed after that pass (DR-21 in *Henan-HIST design review*). An entry holds a valid bit and, per lane, a
 valid bit, the index and the increment (1 + 8 x 30 = 241 bits). The worst vector, 8 distinct bins
 in one bank, holds the head for 4 cycles. Any register added to the credit loop adds one edge, and
 the count and the buffer must then be derived again.
@@ -497,10 +501,20 @@ layouts from run port-buffers on use it. Run layout-1, on the RTL before the fre
      - 51.98%
 
 The plan assumed 48,000 cells and a core of about 107.2 x 160.8 um, tall enough for four bank
-stripes. The measured netlist gives a core only 133.38 um tall, so the macros stand in two rows
-(see below). Sign-off reports a die area of 12,259.6 um2 for the frozen outline (run signoff-1).
-Its utilization figure leaves the padding out, so it reads one to two points below the
-planned 52%.
+stripes. That figure was an estimate, and the lane count that sizes the design is at 8, the
+largest allowed, so the planned size is corrected to the measured one: about 18,300 synthesized
+cells at 8 lanes, with a ceiling of 37,000 in the limits. The outline above is derived from that
+netlist. It gives a core only 133.38 um tall, so the macros stand in two rows (see below).
+Sign-off reports a die area of 12,259.6 um2 for the frozen outline (run signoff-1), which is now
+one of the limits. Its utilization figure leaves the padding out, so it reads one to two points
+below the planned 52%.
+
+After freeze the floorplan stage still derives an outline from the netlist and prints it, but
+builds the frozen one (``frozen_die`` in the flow's settings). The replay queue sized after the
+first full pass (see "Intake credits and replay buffer") removed 243 registers, and the same
+outline then starts at 51.02% utilization (6,283 scan flops, 3,551 um2 of cells and 210 um2 of
+padding). The floorplan check holds the outline to the frozen one and the utilization at or below
+52%.
 
 Macros
 ~~~~~~
