@@ -54,9 +54,9 @@ reason = "fabric reset as taken by the fabric at an hclk edge, asserted asynchro
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in shift test_mode bypasses the reset synchronizers and the tester holds both resets static"
+reason = "in shift test_mode bypasses the reset synchronizers and the tester holds rst_n static"
 
 [[allow]]
 what = "latch"
