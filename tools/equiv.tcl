@@ -35,30 +35,52 @@ close $out
 
 file copy $stages $work/in/stages
 
-set job [open $work/job.yaml w]
-puts $job "input_paths:"
-puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
-puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
-puts $job "verilog_design1_top: '$top'"
-puts $job "verilog_design2_top: '$top'"
-puts $job "liberty_files: \[[join [lmap lib $libs { string cat ' $lib ' }] {, }]\]"
-puts $job "mode: replace"
-puts $job "golden_x: free"
-puts $job "coarse_cells: true"
-puts $job "clock: \['clk', 'hclk'\]"
-puts $job "control_rule: off"
-puts $job "constants: {scan_en: 0}"
-puts $job "hints: \['in/stages'\]"
-puts $job "threads: 4"
-puts $job "budget_wall_s: 3600"
-puts $job "report_json: 'report.json'"
-puts $job "log_file: 'eqcheck.log'"
-close $job
+set liberty [join [lmap lib $libs { string cat ' $lib ' }] {, }]
+
+# twoway holds the reference to its reset state, and replace covers a power-up with no reset.
+# with two clocks the checker applies the reset without clock ticks, so it acts through the
+# asynchronous clears alone, and reset_cycles only fills a key that the mode needs
+set jobs {
+    twoway {"mode: twoway" "reset: {rst_n: 0, hresetn: 0}" "reset_cycles: 1"}
+    replace {"mode: replace"}
+}
 
 cd $work
-set status [catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} result options]
-if {$status} {
-    set code [lindex [dict get $options -errorcode] end]
-    puts stderr "equivalence check failed (exit $code)"
-    exit [expr {[string is integer -strict $code] && $code > 0 ? $code : 1}]
+set failed 0
+foreach {name mode_lines} $jobs {
+    set job [open $work/$name.yaml w]
+    puts $job "input_paths:"
+    puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+    puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+    puts $job "verilog_design1_top: '$top'"
+    puts $job "verilog_design2_top: '$top'"
+    puts $job "liberty_files: \[$liberty\]"
+    foreach line $mode_lines { puts $job $line }
+    puts $job "golden_x: free"
+    puts $job "coarse_cells: true"
+    puts $job "clock: \['clk', 'hclk'\]"
+    puts $job "control_rule: off"
+    puts $job "constants: {scan_en: 0}"
+    puts $job "hints: \['in/stages'\]"
+    puts $job "threads: 4"
+    puts $job "budget_wall_s: 240"
+    puts $job "report_json: '$name.json'"
+    puts $job "log_file: '$name.log'"
+    close $job
+
+    set start [clock seconds]
+    set status [catch {exec eqcheck --config $name.yaml >@ stdout 2>@ stderr} result options]
+    set seconds [expr {[clock seconds] - $start}]
+    if {$status} {
+        set code [lindex [dict get $options -errorcode] end]
+        if {![string is integer -strict $code] || $code == 0} {
+            puts stderr $result
+            set code 1
+        }
+        puts stderr "equivalence job $name failed (exit $code) after $seconds s"
+        if {!$failed} { set failed $code }
+    } else {
+        puts "equivalence job $name passed in $seconds s"
+    }
 }
+exit $failed
