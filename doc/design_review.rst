@@ -4,7 +4,9 @@ Henan-HIST design review
 Each finding below is a case that the plan failed when concrete cases were worked through it and
 its budgets recomputed against the specification, before design work. Findings DR-15 to DR-20
 come from the second review, of the rules for configuration, commands, resets and status in
-*Henan-HIST interface*, and changed the plan again. *Henan-HIST plan* carries every fix.
+*Henan-HIST interface*, and changed the plan again. Findings DR-21 to DR-25 come from the review
+after the first full pass, and DR-26 from a simulation probe of the reset timing written for the
+integration notes. *Henan-HIST plan* carries every fix.
 
 Severity is high for a wrong result, a hang or a target that cannot be met, medium for lost
 throughput or margin or a rule left open, and low for a corner case with a local fix.
@@ -58,7 +60,7 @@ throughput or margin or a rule left open, and low for a corner case with a local
      - high
      - The increment is 16 + clog2(``LANES``) bits, and the goals are locked again at ``LANES``
        per cycle if the lane count changes. DR-20 later excludes 9 and 10.
-     - bench runs test=merge and test=counts_saturate, test=counts_wrap (every lane on one
+     - bench runs test=merge and test=counts (every lane on one
        bin at weight 0xFFFF); bench run test=workload against the goals at 8 lanes
    * - DR-5
      - The readout's two-entry register slice frees a read's entry only 4 cycles after issue, so
@@ -74,13 +76,11 @@ throughput or margin or a rule left open, and low for a corner case with a local
        short of full overflows on a vector with 8 bins in one bank.
      - medium
      - The credit loop is stated (taken at the accept, returned when the vector leaves the head,
-       used again after the ready register), and the depth of 6 is derived from it. Two survivors of
-       the mutant runs showed later that the fifth entry behind the head is never written, because
-       one credit is always on its way back, so the buffer is one entry deeper than it needs to be.
-       It stays as built and is listed as a weakness.
+       used again after the ready register), and the buffer depth is derived from it: a head and
+       4 queue entries (see DR-21).
      - bench run test=workload (``vec_ready`` never falls after the init sweep in conflict-free
-       traffic); bench run test=merge (bursts of vectors with 8 bins in one bank,
-       scored against the model, which shows an overflow as lost counts)
+       traffic); bench runs test=merge (bursts of vectors with 8 bins in one bank,
+       scored against the model, which shows an overflow as lost counts) and test=queue_worst
    * - DR-7
      - After one held vector, every later vector reaches its SRAM read 9 or more cycles after it
        was taken.
@@ -206,7 +206,7 @@ throughput or margin or a rule left open, and low for a corner case with a local
        set.
      - medium
      - BUSY falls only after the command's DONE, SATURATED and DROPPED are visible in STATUS.
-     - bench runs test=counts_saturate and test=counts_wrap (STATUS polled back to back
+     - bench run test=counts, saturating and then wrapping (STATUS polled back to back
        until BUSY falls shows DONE and SATURATED); every STATUS read in the bench checks
        that BUSY at 0 after a command comes with DONE or ABORTED
    * - DR-20
@@ -214,6 +214,57 @@ throughput or margin or a rule left open, and low for a corner case with a local
        of 2 replicas), so it always takes two cycles and throughput does not scale with the lane
        count.
      - medium
-     - ``LANES`` is limited to 6, 7 or 8.
-     - bench run test=workload at the 8 lanes built. No range check on ``LANES`` is built,
-       because the RTL may hold no system task; the rule stands in the plan
+     - ``LANES`` is limited to 6, 7 or 8, and elaboration stops outside that range (DR-23).
+     - bench run test=workload at the 8 lanes built; run lanes-check (``LANES`` = 9 stops both
+       the simulator and synthesis)
+   * - DR-21
+     - The replay queue has 5 entries behind the head, but the fifth is never written at 8 lanes,
+       so about 240 flops with their clock gate and read multiplexer serve no function.
+     - medium
+     - The plan derives the largest queue occupancy from the credit count, the credit return
+       timing and the ready register: ``CREDITS`` - 2 = 4 while a vector stays in the head no
+       longer than the 4 edges from accept to the head. The allocator computes ``QUEUE`` and
+       ``DEPTH`` from ``CREDITS`` and ``LANES`` and keeps the overflow assertion. A queue one entry
+       smaller fires that assertion in run queue-probe.
+     - bench run test=queue_worst (vectors with all 8 lanes in one bank, back to back, with
+       ``vec_valid`` high; occupancy inferred from the ports reaches 4 and never exceeds it);
+       runs queue-probe and relayout
+   * - DR-22
+     - Seven mutants of the draw survive (5, 12, 23, 30, 99, 106 and 108), and no test shows them.
+     - low
+     - Mutant 30 falls to the queue run and mutant 106 to a core-reset release with
+       ``test_mode`` high. For the rest, *Henan-HIST testbench* states why no port or register
+       shows them. The design and the draw are unchanged for them.
+     - bench runs test=queue_worst and test=reset_core; sign-off's mutant check
+   * - DR-23
+     - No check stops elaboration with ``LANES`` outside 6 to 8 (DR-20).
+     - low
+     - A generate check in ``henan_hist`` stops elaboration with an error outside 6 to 8.
+     - run lanes-check (``LANES`` = 9 and 5 stop the simulator and synthesis with the message)
+   * - DR-24
+     - The skew script reports 81 drivers without parasitics on the layout of run sram-clock, so
+       its figures may rest on ideal wires.
+     - medium
+     - The drivers are unread input ports, unused full-adder outputs and buffers without loads.
+       The script now lists them and fails when one has a load, so every clock net and SRAM clock
+       pin net is timed with its extracted parasitics.
+     - run skew-annotation (a SPEF without one leaf clock net makes the script fail and name its
+       driver); the skew check in ``make signoff``
+   * - DR-25
+     - CI's equivalence check runs with registers unpaired, the reference free to start in any
+       state, and the control rule off.
+     - medium
+     - The strongest mode that completes within CI's time runs, as the tools guide states with
+       what it leaves out.
+     - run equiv-modes; ``make equiv`` in CI
+   * - DR-26
+     - An ``hresetn`` pulse that falls and rises between two ``hclk`` edges is ignored by the
+       fabric's synchronous reset but resets the core's asynchronous capture of it. The core then
+       waits for a link restart that never comes: BUSY stays 1 and no command runs until the next
+       reset.
+     - high
+     - The core's fabric-reset synchronizer takes its reset from a register that samples
+       ``hresetn`` on ``hclk``, so both domains see exactly the pulses that hold an ``hclk`` edge.
+       *Henan-HIST interface* (Resets) states it.
+     - bench run test=reset_fabric (pulses between two edges at several phases of a handshake and
+       a command; the run fails on the RTL before the fix, run glitch-probe)

@@ -3,10 +3,11 @@ Henan-HIST integration notes
 
 Henan-HIST is placed once in each DSP core as a hard block, ``henan_hist``, with eight SRAMs
 inside. Its outline is a 3:2 rectangle, long side north to south. The layout has a die of
-90.45 x 135.54 um around a core of 88.29 x 133.38 um, fixed at RTL freeze. The
-block is placed unmirrored (R0), because the pin edges and the reserved M7 tracks below are given
-for that orientation. Port behaviour is specified in *Henan-HIST interface*, and the sizes and
-budgets behind these notes are derived in *Henan-HIST plan*.
+90.45 x 135.54 um around a core of 88.29 x 133.38 um, fixed at RTL freeze. The block is placed
+unmirrored (R0), because the pin edges, the reserved M7 tracks and the supply straps below are
+given for that orientation, as positions from the block's origin. Port behaviour is specified in
+*Henan-HIST interface*, and the sizes and budgets behind these notes are derived in *Henan-HIST
+plan*.
 
 Ports and edges
 ---------------
@@ -41,8 +42,8 @@ with ``hclk`` and ``hresetn`` lie west of them, and the test ports east of them.
 port is registered beside its pin, except that ``vec_ready`` and ``m_axis_tvalid`` pass through
 the reset gate.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -52,59 +53,194 @@ Clocks and resets
      - what the DSP core provides
    * - ``clk``
      - core clock, 900 MHz
-     - the core's clock, at the insertion delay that the timing views give
+     - the core's clock, balanced with the insertion delay below
    * - ``hclk``
      - fabric clock, 400 MHz
-     - the fabric's clock; no phase or frequency relation to ``clk`` is needed
+     - the fabric's clock, with no phase or frequency relation to ``clk``
    * - ``rst_n``
      - core reset, active low
-     - may be asserted at any time and for any length; release is synchronized inside
+     - asserted at any time for at least 0.4 ns, released at any time (see Resets)
    * - ``hresetn``
      - fabric reset, active low
-     - must be released synchronously to ``hclk``, as for any AHB slave; timed as an AHB input
+     - taken at each rising edge of ``hclk`` at which it is low, and released synchronously to
+       ``hclk``, as for any AHB slave
    * - ``scan_en``, ``test_mode``
      - scan shift enable, reset bypass
-     - 0 in functional use; in shift both are 1 and both clocks run at 100 MHz
+     - 0 in functional use, 1 in shift (see Scan)
 
 ``clk`` and ``hclk`` are asynchronous. All paths between them are inside the block and are bounded
 to one core period there, so the top needs no exception for them beyond declaring the clocks
-asynchronous. Either reset may be asserted alone. The block never needs both together, and it
-takes an AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises.
+asynchronous.
+
+The insertion delay of each tree is the mean arrival of the clock at the block's registers,
+measured from the clock pin by sign-off on the current layout (run signoff-3). To balance the block
+into its tree, the DSP core brings ``clk`` to the block's pin earlier than to its own registers by
+this delay. The arcs of the Liberty views count from the clock pins and already contain the
+tree, and each clock pin also carries its shortest and longest tree path, so timing at the top
+needs no extra latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 199.3 ps
+     - 149.0 ps
+     - 120.7 ps
+   * - ``hclk``
+     - 64.4 ps
+     - 47.0 ps
+     - 37.4 ps
+
+Sign-off measures these with the pin driven by a ``BUFx2_ASAP7_75t_R`` and with the 5% late
+derate, as the block's constraints state. The Liberty views give the tree from the pin itself, so
+their clock-tree paths at low input slew read shorter (``clk`` 150 to 210 ps and ``hclk`` 41 to
+49 ps at SS, run views-readback).
+
+Resets
+------
+
+Each clock domain has its own reset, and either may be asserted alone. The block never needs both
+together, and at power-up they can be released in either order. ``rst_n`` is asserted
+asynchronously and released through a synchronizer on each clock. ``hresetn`` goes straight to the
+register slave's synchronous resets and is also captured asynchronously on ``clk``, so that the
+core sees a fabric reset.
+
+A core reset forces ``vec_ready`` and ``m_axis_tvalid`` low as soon as ``rst_n`` falls, without a
+clock edge. In silicon this takes the delay through the synchronizer's asynchronous clear and the
+gate, which the timing views do not carry, so the DSP core must not count on a handshake being
+refused at a ``clk`` edge that comes within that delay of the fall. After ``rst_n`` rises, the core
+leaves reset, clears all 1,024 bins and then takes vectors. The AHB-Lite slave is not reset by
+``rst_n`` and takes transfers throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after ``rst_n`` rises
+     - when
+   * - core leaves reset
+     - after the second rising edge of ``clk``, or the third if the release falls on an edge
+   * - clear of all bins
+     - 128 words, written at ``clk`` edges 3 to 130
+   * - ``vec_ready`` high, first vector taken
+     - at ``clk`` edge 133 (148 ns at 900 MHz)
+   * - STATUS.CORE_IN_RESET reads 0
+     - about 150 ns after the release (``hclk`` edge 60 or 61 at 400 MHz)
+   * - ``m_axis_tvalid``
+     - low until a READOUT runs. The earliest READOUT is written once CORE_IN_RESET reads 0, and
+       its first beat is offered 14 ``clk`` edges after its write ends
+   * - AHB-Lite
+     - transfers taken throughout, with the usual wait states. Writes to CONFIG and BIN_COUNT take
+       effect and are sent to the core after the reset. A command written while CORE_IN_RESET
+       reads 1 is refused and sets REFUSED
+
+A fabric reset returns the registers to their reset values and leaves the core running. After
+``hresetn`` rises, the fabric sends its reset configuration to the core, which applies it at a
+drained point of the intake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after ``hresetn`` rises
+     - when
+   * - ``hreadyout``
+     - 1 during the reset and after it
+   * - first AHB-Lite transfer
+     - address phase at the first rising edge of ``hclk``. A write there has no wait state and
+       takes effect
+   * - write to CTRL in the first cycles
+     - wait states until the core has taken the reset configuration (15 at the first edge), then
+       the command runs behind it
+   * - STATUS.BUSY
+     - 1 until the core has taken the reset configuration, and 0 from 57.5 ns after the release
+       in the probe
+   * - STATUS.CORE_IN_RESET
+     - stays 0
+   * - ``vec_ready``
+     - low for 13 ``clk`` edges from edge 28 while the core applies the reset configuration, or
+       for 141 edges if it differs from the one in use, because every bin is then cleared
+   * - ``m_axis_*``
+     - a readout in progress goes on, and BUSY reads 1 until it ends
+
+The figures in these two tables were measured in a simulation of the RTL at 900 and 400 MHz, with
+a probe testbench that is kept outside the repository. The project's testbench checks the bounds
+around them. In every run ``vec_ready`` must rise 125 to 170 ``clk`` cycles after ``rst_n`` (later
+when the core also applies another configuration), and the runs test=reset_core and
+test=reset_fabric check that no handshake completes while ``rst_n`` is low, that an AHB-Lite write
+in the first or second ``hclk`` cycle after ``hresetn`` takes effect, and that a command in the
+first cycles after ``hresetn`` runs once, behind the reset configuration.
+
+Shortest reset pulses
+~~~~~~~~~~~~~~~~~~~~~
+
+The falling edge of ``rst_n`` clears both reset synchronizers and gates ``vec_ready`` and
+``m_axis_tvalid`` at once, and the synchronized reset then stays low for at least two ``clk`` edges
+after ``rst_n`` rises, so in the RTL a pulse of any width resets the core. The testbench applies
+pulses of 0.4 and 1.0 ns at 16 points of a command handshake (run test=reset_core). The probe
+applied pulses of 3.3 ns down to 1 ps at several clock phases, and each was followed by a full
+clear of the bins, with CORE_IN_RESET set. In silicon the pulse must also meet the minimum low
+pulse of the synchronizer cells' asynchronous reset (``DFFASRHQNx1``, 35 to 50 ps at SS for input
+slews of 5 to 40 ps in the kit's Liberty). The block's timing views carry no such check on
+``rst_n``, so the top cannot time it. The DSP core must therefore hold ``rst_n`` low for at least
+0.4 ns, the shortest pulse that the testbench checks.
+
+``hresetn`` is a synchronous reset of the register slave. A fabric reset takes effect at each
+rising edge of ``hclk`` at which ``hresetn`` is low, within the AHB-Lite input budget, and it
+must be released synchronously. A pulse that falls and rises between two edges is ignored by
+both domains, because the core sees the fabric reset only through a register that samples
+``hresetn`` on ``hclk``. The testbench applies fabric resets of one and two cycles, and pulses
+that fall between two edges and rise just after the next one, at every phase of a message
+handshake (run test=reset_fabric). The probe applied a pulse between two edges, and the block
+went on with a full readout afterwards.
 
 Port budgets
 ------------
 
 The budgets count from the mean arrival of the clock at the block's own registers, which the
-timing views include. The DSP core owns the outside share in the table, and the minimum delays are
-0 on every port.
+timing views include. The DSP core owns the outside share, and the minimum delays are 0 on every
+port. In ``shift`` one clock of 10 ns drives both clock pins (see Scan).
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - mode
+     - ports
      - clock
      - inputs must arrive within
      - outputs are valid after
-   * - ``vec_*``
+   * - ``func``
+     - ``vec_*``
      - ``clk``
      - 444 ps (40%)
      - 667 ps, leaving 444 ps outside
-   * - ``m_axis_*``
+   * - ``func``
+     - ``m_axis_*``
      - ``clk``
      - 500 ps (45%)
      - 611 ps, leaving 500 ps outside
-   * - AHB-Lite and ``hresetn``
+   * - ``func``
+     - AHB-Lite and ``hresetn``
      - ``hclk``
      - 1,375 ps (55%)
      - 1,125 ps, leaving 1,375 ps outside
-   * - ``rst_n``, test ports
+   * - ``func``
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - ``clk``
-     - 444 ps (40%); 4 ns in shift
-     - 667 ps; 6 ns in shift
+     - 444 ps (40%)
+     - 667 ps, leaving 444 ps outside
+   * - ``shift``
+     - every port but the clocks
+     - ``clk`` and ``hclk``, 10 ns
+     - 4,000 ps (40%)
+     - 6,000 ps, leaving 4,000 ps outside
 
 The block's inputs are assumed driven by a ``BUFx2_ASAP7_75t_R`` and its outputs loaded with
-10 fF. The registers on port paths lie within 55.6 ps of the mean arrival on ``clk`` and 125 ps on
-``hclk``.
+10 fF. The registers on port paths are held within 55.6 ps of the mean arrival on ``clk``, 125 ps
+on ``hclk`` and 500 ps in ``shift``. In the hand-off constraints each budget is written against
+the clock pin of a register near the mean arrival.
 
 Routing over the block
 ----------------------
@@ -115,58 +251,179 @@ Routing over the block
    * - layer
      - use
    * - M1 to M6
-     - the block's own; blocked to the DSP core
+     - the block's own, blocked to the DSP core
    * - M7
-     - every third track reserved for the DSP core; the rest the block's own
+     - every third track reserved for the DSP core, the rest the block's own
    * - M8
-     - the block's horizontal supply straps; blocked
+     - the block's horizontal supply straps, blocked
    * - M9
      - the block's vertical supply straps, which are its VDD and VSS pins
 
 The reserved M7 tracks are vertical, 0.032 um wide, at x = 0.144 + 0.192m um from the block's
 origin, one third of all M7 tracks (471 of 1,414 at the current width). The block has no wire or
-via on them, which the rules report shows. The DSP core must place the block with its origin on
-the core's 0.192 um M7 pattern so that these tracks are the core's reserved ones.
+via on them, which the rules report shows, and the abstract leaves them free, which the project's
+abstract check confirms (run release-1). The DSP core must place the block with its origin on the
+core's 0.192 um M7 pattern so that these tracks are the core's reserved ones.
 
 Supplies
 --------
 
-VDD and VSS enter only through the M9 straps, 0.544 um wide and running the full core height.
-VDD and VSS alternate every 3.072 um across the core, so each net has a strap every 6.144 um. The
-DSP core connects its own supply to them along their length. The specification limits static drop
-to 2% per rail. The block's own drop, measured from its M9 pins at TT with 3 mW for each of the
-eight SRAMs, is 1.85% on VDD and 1.14% on VSS (run layout-1). The drop of the core's grid up to
-those pins adds to it, so the limit is shared out between the two levels, and on VDD the block
-already takes 1.85%.
-
-Views
------
+VDD and VSS enter only through the M9 straps. They alternate every 3.072 um across the core, so
+each net has a strap every 6.144 um, and each strap is centred on an M7 track that the block keeps.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - pin
+     - strap centres, x from the block's origin
+     - straps
+     - width
+     - extent in y
+   * - VSS
+     - 2.768 + 6.144k um, k = 0 to 14
+     - 15
+     - 0.544 um
+     - 1.040 to 134.500 um
+   * - VDD
+     - 5.840 + 6.144k um, k = 0 to 13
+     - 14
+     - 0.544 um
+     - 1.071 to 134.469 um
+
+Below the pins the block has horizontal M8 straps, 0.12 um wide with one of each net every 10.8 um,
+and M1 and M2 followpins on every row. M8 over the block is the block's own, so the DSP core's M9
+straps over the block must lie on the block's straps, at the same positions and nets and at least
+as wide, and join them along their length.
+
+The specification limits static drop to 2% per rail. The drop of the core's grid up to the M9 pins
+adds to the block's own drop, so on each rail the core's grid may take only what the block leaves
+of the 2%. The block's drop is measured from its M9 pins at TT with 3 mW for each of the eight
+SRAMs, the figure that the specification sets, and the power on the workload at TT includes the
+SRAMs' share from the kit's typical-only SRAM view, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static drop on VDD, from the M9 pins
+     - 1.85% (limit 2%)
+     - signoff-3
+   * - static drop on VSS, from the M9 pins
+     - 1.14% (limit 2%)
+     - signoff-3
+   * - power on the workload at TT
+     - 73.5 mW, of which 63.9 mW in the SRAMs (estimate)
+     - signoff-3
+
+Scan
+----
+
+The block has full scan on eight chains, one between each ``scan_in`` pin and the ``scan_out`` pin
+of the same index. The chains are balanced by length and stitched by location, and the counts
+below were taken from the routed netlist of run signoff-3 by the project's scan shift check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - pins
+     - scan flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 785, and the lockup latch
+   * - 2, 4, 6
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 785 each
+   * - 1, 3, 5, 7
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 786 each
+   * - all
+     -
+     - 6,284
+
+The project's scan shift simulation passed through all eight chains on this netlist. Chains 0, 2,
+4 and 6 invert, because ``SDFHx1`` has only an inverted output.
+
+One load takes 786 shift cycles, 7.86 us at 100 MHz. The reset synchronizer flops and the first
+stage of each synchronizer are not on the chains.
+
+In ``shift`` both ``scan_en`` and ``test_mode`` are 1, and ``rst_n`` and ``hresetn`` are held at 1.
+``scan_en`` selects the scan input of every flop and opens the clock gates. ``test_mode`` takes the
+synchronized resets straight from ``rst_n`` and ``hresetn``, bypassing the synchronizer stages. The
+shift constraints define one clock of 10 ns (100 MHz) on both ``clk`` and ``hclk``, so the tester's
+clock must reach both pins from one source. Chain 0 is the only one that passes between the two
+trees. It goes from the ``hclk`` tree to the ``clk`` tree through the lockup latch
+``scan_lockup_0_0``, a ``DLLx1`` clocked by ``hclk`` and open while ``hclk`` is low.
+
+Hand-off views
+--------------
+
+``make handoff``, which ``make signoff`` calls, writes the views into ``build/handoff/`` from the
+routed database. The release views come from run release-1, at the commit that the README names
+under Release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
      - contents
-   * - GDS
-     - the routed block; the kit ships no SRAM layout, so each SRAM is an empty cell of its LEF
-       outline that the chip's SRAM layout must replace
-   * - LEF abstract
-     - outline, pins, obstructions on M1 to M8 with the reserved M7 tracks left open
-   * - Liberty
-     - one view each for SS, TT and FF, mode ``func``, written one corner at a time
-   * - netlist
-     - Verilog of the routed block, scan chains included
-   * - SPEF
+     - corner or mode
+     - written by
+   * - ``henan_hist.gds``
+     - the routed block with the cells merged. The kit ships no SRAM layout, so each SRAM is an
+       empty cell that the chip's SRAM layout must replace
+     -
+     - ``make handoff``, run release-1
+   * - ``henan_hist.v``
+     - netlist of the routed block, scan chains included
+     -
+     - ``make handoff``, run release-1
+   * - ``henan_hist.lef``
+     - abstract with the outline, the pins and the obstructions on M1 to M9 as drawn, every
+       reserved M7 track left free, which the project's abstract check confirms
+     -
+     - ``make handoff``, run release-1
+   * - ``henan_hist_SS.lib``
+     - timing model, written in a session of its own corner and without a driving cell on the
+       ports, so that the arcs do not count that cell's delay a second time at the top
+     - SS, ``func``
+     - ``make handoff``, run release-1
+   * - ``henan_hist_FF.lib``
+     - timing model, written as above
+     - FF, ``func``
+     - ``make handoff``, run release-1
+   * - ``henan_hist_SS.spef``
      - parasitics of the routed block
-   * - SDC
-     - modes ``func`` and ``shift``
-   * - rules script and report
-     - the manufacturability checks on the routed database
+     - SS
+     - ``make handoff``, run release-1
+   * - ``henan_hist_FF.spef``
+     - parasitics of the routed block, equal to those of SS because the flow extracts with one
+       set of rules
+     - FF
+     - ``make handoff``, run release-1
+   * - ``henan_hist_func.sdc``
+     - constraints that stand alone, with the port budgets resolved and no file read
+     - ``func``
+     - ``make handoff``, run release-1
+   * - ``henan_hist_shift.sdc``
+     - constraints that stand alone, as above
+     - ``shift``
+     - ``make handoff``, run release-1
+   * - ``rules.rpt``
+     - report of the manufacturability rules on the routed database
+     -
+     - ``make handoff``, run release-1
+   * - ``MANIFEST``
+     - list of the views with their commit, the results of the hand-off checks and a checksum of
+       each file
+     -
+     - ``make handoff``, run release-1
 
 The repository's Makefile builds every view from its own checkout. The SRAM has only a typical
-timing view, so timing through the SRAMs is an estimate at SS and FF. The Liberty views are written
-from constraints without a driving cell on the clock port, so that the arcs do not count that
-cell's delay twice at the top.
+timing view, so timing through the SRAMs is an estimate at SS and FF. No TT timing model is
+written.
 
 Software
 --------
@@ -177,8 +434,8 @@ following.
 Initialization:
 
 #. Release ``hresetn`` and ``rst_n``, in either order.
-#. Read STATUS until CORE_IN_RESET is 0. The core clears every bin after its reset (about 130 core
-   cycles), and commands written before then are refused.
+#. Read STATUS until CORE_IN_RESET is 0. The core clears every bin after its reset (about 150 ns
+   at 900 MHz), and commands written before then are refused.
 #. Write CONFIG and BIN_COUNT if other values than the reset values (saturate, 1,024 bins) are
    wanted, and write 1 to the sticky STATUS bits to clear them.
 #. Start the vector traffic.
@@ -196,7 +453,8 @@ Configuration changes:
 
 - A write to CONFIG or BIN_COUNT that changes SATURATE or BIN_COUNT from the value in use clears
   every bin when it is applied (128 cycles, intake stopped). Counts that are still wanted must be
-  read out first. Writing the value in use changes nothing.
+  read out first. Writing the value in use clears nothing, but the intake still stops while the
+  core drains and applies it (13 cycles of ``vec_ready`` low in the probe, with the intake busy).
 - The change is applied after any command that is running, so a readout in progress keeps its
   settings. A command written just after a configuration write is not refused. It waits and runs
   with the new setting.

@@ -10,8 +10,9 @@ its bank. A readout engine sums the partial counts, streams them out on a 256-bi
 and clears them. Software controls the unit through an AHB-Lite register slave on the fabric clock
 ``hclk`` (400 MHz).
 
-The block is one flat level, ``henan_hist``, on ASAP7. Synthesis gives 18,252 cells (run
-synthesis-1), far below the 48,000 that the plan was first sized for. They and the eight small
+The block is one flat level, ``henan_hist``, on ASAP7. Synthesis gave 18,252 cells (run
+synthesis-1), far below the 48,000 that the plan was first sized for, and the planned size is
+corrected to the measured one (see Sizes). They and the eight small
 macros fit one placement and one sign-off run, so a hardened partition would add abstracts and
 budgets without any need for capacity. With a single level, flat timing across a hierarchy has
 nothing to judge. What is seen at the ports and registers is specified in *Henan-HIST interface*,
@@ -50,7 +51,9 @@ limited to 6, 7 or 8. At ``LANES`` = 8 the first synthesis gives 18,252 cells, 6
 registers (run synthesis-1). Fewer lanes would move further from the planned 48,000, so ``LANES``
 stays 8 and the throughput goals stay at 8 increments per cycle. The register count is near the
 planned 7,100, and the shortfall lies in the estimate of the combinational logic. No logic is added
-to reach a size.
+to reach a size. The 48,000 was an estimate, so the planned size is corrected to the measured one,
+about 18,300 cells at 8 lanes, and the limits allow twice that. The sized replay queue (DR-21)
+later brought synthesis to 17,823 cells, 6,303 of them registers (run signoff-3).
 
 A merged increment is at most 8 x 65,535 = 524,280, just below 2^19 = 524,288, so 19 bits hold it
 for every allowed lane count.
@@ -511,8 +514,9 @@ below the planned 52%.
 
 After freeze the floorplan stage still derives an outline from the netlist and prints it, but
 builds the frozen one (``frozen_die`` in the flow's settings). The replay queue sized after the
-first full pass (see "Intake credits and replay buffer") removed 243 registers, and the same
-outline then starts at 51.02% utilization (6,283 scan flops, 3,551 um2 of cells and 210 um2 of
+first full pass (see "Intake credits and replay buffer") removed 243 registers and the
+fabric-reset register of DR-26 added one, and the same
+outline then starts at 51.02% utilization (6,284 scan flops, 3,551 um2 of cells and 210 um2 of
 padding). The floorplan check holds the outline to the frozen one and the utilization at or below
 52%.
 
@@ -766,9 +770,10 @@ Figures to be measured
      - measured
      - run
    * - cell count
-     - 48,000
-     - 18,252, of them 6,545 registers
-     - synthesis-1
+     - 48,000, corrected to about 18,300 at 8 lanes
+     - 18,252, of them 6,545 registers; 17,823, of them 6,303 registers, with the sized replay
+       queue
+     - synthesis-1, signoff-3
    * - cell area with padding, scan-mapped
      - 6,720 um2
      - 3,783 um2 (3,567 of cells, 216 of padding)
@@ -783,37 +788,37 @@ Figures to be measured
      - layout-1
    * - setup slack at SS
      - as estimated above
-     - +42.3 ps, then +50.2 ps
-     - layout-1, port-buffers
+     - +42.3 ps, then +50.2 ps; +80.1 ps on the final layout
+     - layout-1, port-buffers, signoff-3
    * - hold slack at FF
      - 0 or more
-     - +5.7 ps, then +5.2 ps
-     - layout-1, port-buffers
+     - +5.7 ps, then +5.2 ps; +8.2 ps on the final layout
+     - layout-1, port-buffers, signoff-3
    * - SRAM hold buffers
      - 1,200 to 1,600
      - not recorded
      - hold repair after the clock tree
    * - insertion delay
      - 300 ps
-     - not recorded
-     - clock tree
+     - ``clk`` 199.3 ps at SS, 120.7 ps at FF
+     - signoff-3
    * - core skew
      - 80 ps
-     - 51.9 ps at SS, 28.4 ps at FF
-     - layout-1
+     - 51.9 ps at SS, 28.4 ps at FF; 21.3 ps and 12.4 ps on the final layout
+     - layout-1, signoff-3
    * - power at TT on the workload
      - 30 mW logic, 24 mW SRAMs
-     - 73.6 mW, of which 63.9 mW is the SRAMs' estimate
-     - layout-1
+     - 73.6 mW, of which 63.9 mW is the SRAMs' estimate; 73.5 mW on the final layout
+     - layout-1, signoff-3
    * - static IR drop
      - 0.6%
-     - 1.85% on VDD, 1.14% on VSS
-     - layout-1
+     - 1.85% on VDD, 1.14% on VSS, on the first and on the final layout
+     - layout-1, signoff-3
    * - SLVT share
      - about 7%
-     - 4.1% of the synthesized cells
-     - synthesis-1
+     - 4.1% of the synthesized cells; 5.0% of the placed cells on the final layout
+     - synthesis-1, signoff-3
    * - reserved-track, trunk-layer and padding rules
      - clean
-     - not recorded
-     - the rules script on the routed database
+     - clean, 471 of 1,414 M7 tracks reserved
+     - the rules script on the layout of signoff-3

@@ -99,3 +99,84 @@ core. Cells count the synthesized netlist, or the placed logic cells without tap
      - 0 (sign-off drc)
      - 6,247 um2, 53%
      - 18,225 synthesized, 22,347 placed
+   * - `floorplan-frozen <floorplan-frozen.rst>`_
+     - 4aa27c1
+     - floorplan check at the frozen outline, and on a bad outline (fails as intended)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 51.02% at the start
+     - 20,947 placed instances
+   * - `lanes-check <lanes-check.rst>`_
+     - 53fabd4
+     - elaboration with ``LANES`` = 9 and 5 (stops as intended)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - `queue-probe <queue-probe.rst>`_
+     - 53fabd4, patched copy
+     - bench with the queue one entry short (fails as intended)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - `skew-annotation <skew-annotation.rst>`_
+     - 53fabd4
+     - skew script on a routed layout, and on a SPEF without one clock net (fails as intended)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - `relayout <relayout.rst>`_, layout a
+     - 53fabd4
+     - GDS, sign-off slack, electrical and clocks
+     - +46.4 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 1 track on one M2 edge
+     - 0
+     - 6,145 um2, 52%
+     - 21,841 placed
+   * - `relayout <relayout.rst>`_, layout c
+     - 53fabd4 with a 60 ps margin
+     - GDS, sign-off slack, electrical and clocks
+     - +121.6 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 1 track on one M2 edge
+     - 0
+     - 6,162 um2, 52%
+     - 22,170 placed
+   * - `equiv-modes <equiv-modes.rst>`_
+     - 37bd752
+     - equivalence of the placed netlist in each stronger setting
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - `signoff-3 <relayout.rst>`_
+     - 37bd752
+     - GDS, full sign-off (FAIL on one stale crossing entry, passes after e463e6e) and own
+       scripts (pass)
+     - +80.1 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 1 track on one M2 edge
+     - 0 (sign-off drc)
+     - 6,124 um2, 52%
+     - 17,823 synthesized, 21,566 placed

@@ -1,17 +1,17 @@
 name,figure,value
 henan_hist,bench_cycles,2169
 henan_hist,bench_increments_per_cycle,8
-henan_hist,cell_area_um2,3909.25
+henan_hist,cell_area_um2,3786.06
 henan_hist,core_area_um2,11776.1
 henan_hist,die_area_um2,12259.6
-henan_hist,excepted_endpoints,710
-henan_hist,exceptions,13
-henan_hist,hold_slack_ns,0.00625
+henan_hist,excepted_endpoints,702
+henan_hist,exceptions,12
+henan_hist,hold_slack_ns,0.008153
 henan_hist,increments_per_ns,7.20072
-henan_hist,max_delays_ns,13.611
+henan_hist,max_delays_ns,11.111
 henan_hist,period_ns,1.111
-henan_hist,power_mw,73.5399
-henan_hist,setup_slack_ns,0.060211
-henan_hist,synth_cells,18225
-henan_hist,timed_endpoints,29022
-henan_hist,wire_length_um,148073
+henan_hist,power_mw,73.5473
+henan_hist,setup_slack_ns,0.080123
+henan_hist,synth_cells,17823
+henan_hist,timed_endpoints,28052
+henan_hist,wire_length_um,140510

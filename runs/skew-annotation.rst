@@ -41,3 +41,6 @@ failed as intended:
    SKEW FAIL
 
 The two buffers without loads are dead cells of the repair; they cost area and leakage only.
+
+On the final layout (run signoff-3) the 73 unannotated drivers are the 37 unread input ports and
+36 unused full-adder carry outputs; no buffer without loads is left.
