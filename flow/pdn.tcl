@@ -38,7 +38,7 @@ set m8_pitch [expr {20 * $rail_pitch}]
 set m8_spacing [expr {$m8_pitch / 2 - $rail_pitch / 2 - $m8_width}]
 set m8_offset [expr {$rail_pitch / 2 + 2 * $rail_pitch + $rail_pitch / 4}]
 
-proc build_grid {vdd_centre} {
+proc build_grid {strap_centre} {
   upvar #0 strap_pitch strap_pitch strap_width strap_width core_x core_x
   upvar #0 m8_width m8_width m8_pitch m8_pitch m8_spacing m8_spacing m8_offset m8_offset
   set_voltage_domain -name CORE -power VDD -ground VSS
@@ -47,7 +47,7 @@ proc build_grid {vdd_centre} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -spacing $m8_spacing -offset $m8_offset
   add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset [expr {fmod($vdd_centre - $core_x, $strap_pitch)}]
+    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset [expr {fmod($strap_centre - $core_x, $strap_pitch)}]
   add_pdn_connect -grid core -layers {M1 M2}
 
   # one via column a stack, so that its M7 landing stays on one kept track
@@ -89,8 +89,8 @@ proc stray_landings {} {
 set periods [expr {round($strap_pitch / $m7_period)}]
 set built 0
 for {set shift 0} {$shift < $periods && !$built} {incr shift} {
-  set vdd_centre [expr {$first_centre + $shift * $m7_period}]
-  if {[build_grid $vdd_centre] && [stray_landings] == 0} {
+  set strap_centre [expr {$first_centre + $shift * $m7_period}]
+  if {[build_grid $strap_centre] && [stray_landings] == 0} {
     set built 1
   } else {
     pdngen -ripup
@@ -100,7 +100,8 @@ for {set shift 0} {$shift < $periods && !$built} {incr shift} {
 if {!$built} {
   stop "no strap position keeps every M7 landing on a kept track"
 }
-puts [format "first VDD strap at %.3f um, pitch %.3f um" $vdd_centre $strap_pitch]
+# the stripe pattern starts with the ground net, so VSS lies on this offset and VDD half a pitch east
+puts [format "VSS straps at %.3f um modulo %.3f um, VDD half a pitch east" $strap_centre $strap_pitch]
 
 check_supplies
 write_stage 2_pdn
