@@ -106,8 +106,8 @@ Resets
 Each clock domain has its own reset, and either may be asserted alone. The block never needs both
 together, and at power-up they can be released in either order. ``rst_n`` is asserted
 asynchronously and released through a synchronizer on each clock. ``hresetn`` goes straight to the
-register slave's synchronous resets and is also captured asynchronously on ``clk``, so that the
-core sees a fabric reset.
+register slave's synchronous resets and to a register on ``hclk``, whose output the core captures
+asynchronously on ``clk``, so that the core sees exactly the fabric resets that the slave takes.
 
 A core reset forces ``vec_ready`` and ``m_axis_tvalid`` low as soon as ``rst_n`` falls, without a
 clock edge. In silicon this takes the delay through the synchronizer's asynchronous clear and the
@@ -166,7 +166,8 @@ drained point of the intake.
      - a readout in progress goes on, and BUSY reads 1 until it ends
 
 The figures in these two tables were measured in a simulation of the RTL at 900 and 400 MHz, with
-a probe testbench that is kept outside the repository. The project's testbench checks the bounds
+a probe testbench that is kept outside the repository, and were the same before and after the
+change of DR-26. The project's testbench checks the bounds
 around them. In every run ``vec_ready`` must rise 125 to 170 ``clk`` cycles after ``rst_n`` (later
 when the core also applies another configuration), and the runs test=reset_core and
 test=reset_fabric check that no handshake completes while ``rst_n`` is low, that an AHB-Lite write

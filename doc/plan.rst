@@ -639,7 +639,7 @@ straps on M9. The M9 straps are the block's supply pins.
 
 Via stacks join the rails to the M9 straps at every crossing. Each stack is one via column wide so
 that its M7 landing stays on one kept track, and the straps start at the first offset at which
-every landing does (the first VDD strap at x = 8.912 um). The M8 to M9 vias have a cut pitch of
+every landing does (VSS straps at x = 2.768 + 6.144k um, VDD straps half a pitch east). The M8 to M9 vias have a cut pitch of
 0.114 um. The M4 supply pins of each SRAM are joined to the M9 straps over it by stacks of one via
 column. The SRAM columns stand whole column steps apart, each two strap pitches, so straps of
 both nets cross every SRAM at the same offsets.
