@@ -108,8 +108,10 @@ Runs
    * - ``test=reset_fabric`` (seeds 1 and 3)
      - a fabric reset in mid-traffic, accesses in the first and second ``hclk`` cycle after
        ``hresetn``, a READOUT in the first four cycles, 24 resets over the message handshakes, a
-       fabric reset during a stalled READOUT
-     - reset configuration restored, no message lost or repeated (DR-2, DR-3, DR-16, DR-17)
+       fabric reset during a stalled READOUT, then 61 pulses of ``hresetn`` that fall and rise
+       between two ``hclk`` edges
+     - reset configuration restored, no message lost or repeated (DR-2, DR-3, DR-16, DR-17), and
+       a pulse between two edges changes nothing at the ports
    * - ``test=queue_worst``
      - 320 vectors back to back with every lane on a distinct bin of one bank, 300 vectors over
        one to three banks with repeated bins, masked lanes, gaps and withdrawn offers, and 200
@@ -179,15 +181,78 @@ A further scratch run compared the bench's queue with the allocator's own count
 allocator's count peaked at 4. That comparison reaches inside the design, so it is not part of the
 bench.
 
+Pulses between hclk edges
+-------------------------
+
+``hresetn`` acts only at a rising edge of ``hclk`` at which it is low (*Henan-HIST interface*,
+section "Resets"), so a pulse that holds no such edge must leave the whole block as it was. Run
+``test=reset_fabric`` ends with such pulses. Each falls 0.1 to 1.84 ns after an ``hclk`` edge, is
+0.2 to 0.9 ns wide and ends at least 0.15 ns before the next edge. The bench fails if an edge
+falls inside a pulse. Its register model, sticky-bit bookkeeping and bin model are not reset by a
+pulse, so the checks listed under "Checks in every run" hold through it as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - pulses
+     - count
+     - checks beyond those of every run
+   * - idle, with SATURATE 0, BIN_COUNT 256, and DONE, DROPPED and REFUSED set
+     - 7
+     - STATUS reads the same word before and after, and CONFIG and BIN_COUNT read 0 and 256.
+   * - in each of the eight ``hclk`` cycles that follow a write to CONFIG, BIN_COUNT,
+       CTRL.READOUT and CTRL.CLEAR
+     - 32
+     - Straight after the pulse, ABORTED and CORE_IN_RESET read 0, REFUSED still reads 1, and
+       BUSY or DONE is set for a command. Once BUSY falls, REFUSED still reads 1, DONE is set
+       exactly for a command, the READOUT has run once, and CONFIG and BIN_COUNT hold the
+       written values.
+   * - at beats 0, 25, 60 and 110 of a READOUT, 0, 2, 4 and 6 core cycles after its last beat,
+       during a READOUT stalled by ``m_axis_tready`` (three pulses), and 0, 15 and 30 ``hclk``
+       cycles into a CLEAR
+     - 14
+     - The same as for a handshake. During the stall STATUS reads exactly BUSY and REFUSED. The
+       READOUT sends every beat against the model and ends with DONE and without ABORTED.
+   * - against 300 vectors taken back to back
+     - 8
+     - ``vec_ready`` never falls, as it would for a configuration sent again, and STATUS reads
+       the same word before and after.
+
+After the idle and the traffic group, and after each of the 44 points of the handshake and command
+groups, a READOUT must send BIN_COUNT/8 beats and end within 8 us with DONE set, BUSY at 0 and
+ABORTED clear. Every beat is compared with the model, and ``m_axis_tlast`` must come on beat
+BIN_COUNT/8 - 1, so a BIN_COUNT taken back to its reset value also fails here.
+
+The checks were seen to fail on bad inputs, each in a scratch copy of the repository:
+
+- With ``hist_cdc`` as it was before commit 9c1d02a, the core's copy of the fabric reset is
+  asserted by ``hresetn`` itself, so a pulse takes the link down in the core alone. Both seeds
+  fail at the first READOUT after the idle pulses, in Verilator (sign-off's bench check) and in
+  the four-state simulator. Verilator reports ``READOUT after pulses between hclk edges: 0 of 32
+  beats, STATUS 0000002d`` at 25,823.9 ns, with BUSY held at 1. Copies that skip the earlier
+  groups fail in each later group: ``BUSY 1 with nothing pending`` after the first CONFIG write,
+  BUSY held at 1 after the first READOUT (``STATUS 00000021``), and 0 of 128 beats after the
+  pulses against traffic.
+- With every fabric register of ``hist_regs`` and ``hist_cdc`` reset asynchronously by
+  ``hresetn``, each group fails on its own: STATUS reads ``00000001`` against ``0000002c``
+  before the pulses, CONFIG and BIN_COUNT read their reset values, REFUSED is lost in the
+  handshake and command groups, and ``vec_ready`` falls in the traffic group.
+- With pulses one ``hclk`` period wider, the bench reports that an edge fell inside a pulse.
+
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. On the RTL of commit
 53fabd4, the bench catches 27 of 30 (one more proved equivalent) and 18 of 20 (two more proved
-equivalent), against bars of 26 and 14. Seven mutants survived the earlier draw on the RTL
-before that commit. Of these, 30 is now caught because the queue has four entries, and 106 by a
-check added to ``test=reset_core``. The five that survive change nothing that *Henan-HIST
-interface* fixes at the ports or in the registers, as the table explains.
+equivalent), against bars of 26 and 14. Seven mutants survived the earlier draw on the RTL before
+that commit. Of these, 30 is now caught because the queue has four entries, and 106 by a check
+added to ``test=reset_core``. The five that survive change nothing that *Henan-HIST interface*
+fixes at the ports or in the registers, as the table explains.
+
+Commit 9c1d02a adds the register ``u_cdc.fabric_reset_taken_n`` and leaves the draw unchanged.
+On that RTL, with the pulses between ``hclk`` edges in the bench, the counts are the same, every
+mutant is caught by the same run, and the same five survive.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +305,9 @@ interface* fixes at the ports or in the registers, as the table explains.
    * - 108
      - ``u_cdc.u_fabric_reset_seen``: the second stage of the synchronizer loses its
        asynchronous reset
-     - Survives, and changes only timing that the interface leaves free. The core then sees
-       ``hresetn`` fall at its next ``clk`` edge instead of at once, so for at most one core cycle
+     - Survives, and changes only timing that the interface leaves free. The core then sees the
+       fabric reset (``fabric_reset_taken_n``, which falls at the ``hclk`` edge that takes
+       ``hresetn``) at its next ``clk`` edge instead of at once, so for at most one core cycle
        it may still take a message or raise a status handshake. Its consumers are all registers on
        ``clk``, and the same outcome arises in the original when the message's request crosses one
        core cycle earlier, which the synchronizers' own uncertainty allows. *Henan-HIST interface*
@@ -253,12 +319,20 @@ Gate-level runs
 ---------------
 
 Sign-off's gate-level check ran all twelve runs on the synthesized and the final netlist then in
-the build folder, each from three random starts and from all ones, and all 24 items passed.
+the build folder, each from three random starts and from all ones, and all 24 items passed. That
+was before the pulses between ``hclk`` edges were added to ``test=reset_fabric``, and the
+gate-level runs have not been repeated since.
 
 Not checked
 -----------
 
 The bench does not check the exact number of wait states after a core reset or the exact cycle at
 which a message is taken near a fabric reset, because *Henan-HIST interface* leaves both open.
-This is where mutants 5 and 108 survive. It checks the replay queue through the intake port only,
-and the comparison with the allocator's own count was made in a scratch run, not in sign-off.
+This is where mutants 5 and 108 survive. For the same reason, a scratch copy with
+``fabric_reset_taken_n`` held at 1 passed all twelve runs in the four-state simulator. The core's
+ends of the handshakes then fall about two core edges after a fabric reset, when the fabric's
+link-up level is seen low, instead of at once.
+
+Pulses between ``hclk`` edges are driven only at the offsets and widths given above. The replay
+queue is checked through the intake port only, and the comparison with the allocator's own count
+was made in a scratch run, not in sign-off.
