@@ -180,3 +180,13 @@ core. Cells count the synthesized netlist, or the placed logic cells without tap
      - 0 (sign-off drc)
      - 6,124 um2, 52%
      - 17,823 synthesized, 21,566 placed
+   * - `glitch-probe <glitch-probe.rst>`_
+     - 4aa27c1 crossing in a patched copy, bb5aa83
+     - bench with pulses between hclk edges on the RTL before the fix (fails as intended)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
