@@ -82,9 +82,12 @@ ci:
 doc/layout.png: $(PNR_DIR)/route.png
 	convert $< -resize 640x -colors 128 $@
 
+# SIGNOFF_ARGS passes --record or --release to the sign-off run
+SIGNOFF_ARGS ?=
+
 signoff: final checks handoff check_floorplan
 	scripts/vt_share $(FINAL_DEF)
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
 .PHONY: synth equiv early bench ci signoff tools-present FORCE
 FORCE:
