@@ -97,8 +97,8 @@ needs no extra latency.
 
 Sign-off measures these with the pin driven by a ``BUFx2_ASAP7_75t_R`` and with the 5% late
 derate, as the block's constraints state. The Liberty views give the tree from the pin itself, so
-their clock-tree paths at low input slew read shorter (``clk`` 150 to 210 ps and ``hclk`` 41 to
-49 ps at SS, run views-readback).
+their clock-tree paths at zero input slew read shorter (``clk`` 167 to 209 ps and ``hclk`` 41 to
+53 ps at SS, run views-readback).
 
 Resets
 ------
@@ -165,14 +165,14 @@ drained point of the intake.
    * - ``m_axis_*``
      - a readout in progress goes on, and BUSY reads 1 until it ends
 
-The figures in these two tables were measured in a simulation of the RTL at 900 and 400 MHz, with
-a probe testbench that is kept outside the repository, and were the same before and after the
-change of DR-26. The project's testbench checks the bounds
-around them. In every run ``vec_ready`` must rise 125 to 170 ``clk`` cycles after ``rst_n`` (later
-when the core also applies another configuration), and the runs test=reset_core and
-test=reset_fabric check that no handshake completes while ``rst_n`` is low, that an AHB-Lite write
-in the first or second ``hclk`` cycle after ``hresetn`` takes effect, and that a command in the
-first cycles after ``hresetn`` runs once, behind the reset configuration.
+The figures in these two tables were measured in a simulation of the RTL at 900 and 400 MHz, with a
+probe testbench that is kept outside the repository, and were the same before and after the change
+of DR-26. The project's testbench checks the bounds around them. In every run ``vec_ready`` must
+rise 125 to 170 ``clk`` cycles after ``rst_n`` (later when the core also applies another
+configuration), and the runs test=reset_core and test=reset_fabric check that no handshake
+completes while ``rst_n`` is low, that an AHB-Lite write in the first or second ``hclk`` cycle
+after ``hresetn`` takes effect, and that a command in the first cycles after ``hresetn`` runs once,
+behind the reset configuration.
 
 Shortest reset pulses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -194,8 +194,9 @@ must be released synchronously. A pulse that falls and rises between two edges i
 both domains, because the core sees the fabric reset only through a register that samples
 ``hresetn`` on ``hclk``. The testbench applies fabric resets of one and two cycles, and pulses
 that fall between two edges and rise just after the next one, at every phase of a message
-handshake (run test=reset_fabric). The probe applied a pulse between two edges, and the block
-went on with a full readout afterwards.
+handshake (run test=reset_fabric). The same run applies 61 pulses that hold no ``hclk`` edge, at
+idle, after register writes, during commands and against vectors taken back to back, and checks
+that none of them changes a register, STATUS or the traffic (run glitch-probe).
 
 Port budgets
 ------------
@@ -263,8 +264,8 @@ Routing over the block
 The reserved M7 tracks are vertical, 0.032 um wide, at x = 0.144 + 0.192m um from the block's
 origin, one third of all M7 tracks (471 of 1,414 at the current width). The block has no wire or
 via on them, which the rules report shows, and the abstract leaves them free, which the project's
-abstract check confirms (run release-1). The DSP core must place the block with its origin on the
-core's 0.192 um M7 pattern so that these tracks are the core's reserved ones.
+abstract check confirms on the views of run signoff-3. The DSP core must place the block with its
+origin on the core's 0.192 um M7 pattern so that these tracks are the core's reserved ones.
 
 Supplies
 --------
@@ -362,8 +363,8 @@ Hand-off views
 --------------
 
 ``make handoff``, which ``make signoff`` calls, writes the views into ``build/handoff/`` from the
-routed database. The release views come from run release-1, at the commit that the README names
-under Release 1.0.
+routed database. The views described here are those of the layout of run signoff-3 (commit
+37bd752). The release run, which writes them again from a clean checkout, has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -371,56 +372,44 @@ under Release 1.0.
    * - file
      - contents
      - corner or mode
-     - written by
    * - ``henan_hist.gds``
      - the routed block with the cells merged. The kit ships no SRAM layout, so each SRAM is an
        empty cell that the chip's SRAM layout must replace
      -
-     - ``make handoff``, run release-1
    * - ``henan_hist.v``
      - netlist of the routed block, scan chains included
      -
-     - ``make handoff``, run release-1
    * - ``henan_hist.lef``
      - abstract with the outline, the pins and the obstructions on M1 to M9 as drawn, every
        reserved M7 track left free, which the project's abstract check confirms
      -
-     - ``make handoff``, run release-1
    * - ``henan_hist_SS.lib``
      - timing model, written in a session of its own corner and without a driving cell on the
        ports, so that the arcs do not count that cell's delay a second time at the top
      - SS, ``func``
-     - ``make handoff``, run release-1
    * - ``henan_hist_FF.lib``
      - timing model, written as above
      - FF, ``func``
-     - ``make handoff``, run release-1
    * - ``henan_hist_SS.spef``
      - parasitics of the routed block
      - SS
-     - ``make handoff``, run release-1
    * - ``henan_hist_FF.spef``
      - parasitics of the routed block, equal to those of SS because the flow extracts with one
        set of rules
      - FF
-     - ``make handoff``, run release-1
    * - ``henan_hist_func.sdc``
      - constraints that stand alone, with the port budgets resolved and no file read
      - ``func``
-     - ``make handoff``, run release-1
    * - ``henan_hist_shift.sdc``
      - constraints that stand alone, as above
      - ``shift``
-     - ``make handoff``, run release-1
    * - ``rules.rpt``
      - report of the manufacturability rules on the routed database
      -
-     - ``make handoff``, run release-1
    * - ``MANIFEST``
      - list of the views with their commit, the results of the hand-off checks and a checksum of
        each file
      -
-     - ``make handoff``, run release-1
 
 The repository's Makefile builds every view from its own checkout. The SRAM has only a typical
 timing view, so timing through the SRAMs is an estimate at SS and FF. No TT timing model is

@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is in ps, ``clk`` in mode ``func``; setup at
-SS and hold at FF. Overflow is from the global router's final congestion report, DRC the detailed router's count
-(sign-off's deck is in the records). Area is the flow's design area (cells and SRAMs) with its share of the
-core. Cells count the synthesized netlist, or the placed logic cells without taps and fill.
+One row for each run that decided something. Slack is in ps for ``clk`` in mode ``func``, setup
+at SS and hold at FF. Overflow is from the global router's final congestion report, and DRC is the
+detailed router's count (sign-off's deck is in the records). Area is the flow's design area (cells
+and SRAMs) with its share of the core. Cells count the synthesized netlist, or the placed logic
+cells without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +187,16 @@ core. Cells count the synthesized netlist, or the placed logic cells without tap
      - none
      - none
      - none
+     - none
+     - none
+     - none
+     - none
+   * - `views-readback <views-readback.rst>`_
+     - 1f0808b
+     - hand-off views written and read back in the timer
+     - +74.7 (hand-off SDC)
+     - 0
+     - +8.4 (hand-off SDC)
      - none
      - none
      - none
