@@ -114,10 +114,11 @@ throughput or margin or a rule left open, and low for a corner case with a local
      - high
      - The tree builder balances the whole tree, the trunk layers are set by a layer range on the
        non-leaf nets, and the 55.6 ps bar stands beside the 80 ps target.
-     - runs sram-clock and signoff-2 (core skew 30.6 ps at SS and 17.0 ps at FF by the project's
-       skew script, all 508 port registers within 55.5 ps of the mean, sign-off clocks check
-       passed) and the rules report on trunk layers. Run signoff-1 showed that SRAM clock pins
-       hung on copies of leaf buffers can miss the target (124.7 ps)
+     - run signoff-3 (core skew 21.3 ps at SS and 12.4 ps at FF by the project's skew script, all
+       508 port registers within 55.5 ps of the mean, sign-off clocks check passed), runs
+       sram-clock and signoff-2 before it (30.6 ps and 17.0 ps), and the rules report on trunk
+       layers. Run signoff-1 showed that SRAM clock pins hung on copies of leaf buffers can miss
+       the target (124.7 ps)
    * - DR-11
      - The outline is sized before the scan swap, so 52% becomes 55%. The four stripes need about
        158 um of height, which a 52% outline loses below about 46,000 instances.
@@ -155,8 +156,8 @@ throughput or margin or a rule left open, and low for a corner case with a local
        against 48,000 at every synthesis. Skew is measured by the project's own script, because
        the sign-off figure leaves out macro clock pins, which the target covers.
      - run synthesis-1 (18,252 cells) and the cell count in the run table at each later
-       synthesis (18,225 at RTL freeze); the skew script in ``make signoff`` after the clock tree
-       (30.6 ps at SS in run sram-clock)
+       synthesis (18,225 at RTL freeze, 17,823 in run signoff-3); the skew script in
+       ``make signoff`` after the clock tree (21.3 ps at SS in run signoff-3)
    * - DR-15
      - A READOUT is stalled by ``m_axis_tready`` low. The core applies configuration only between
        commands, so it does not take the first configuration message, and a second configuration
@@ -254,8 +255,8 @@ throughput or margin or a rule left open, and low for a corner case with a local
      - CI's equivalence check runs with registers unpaired, the reference free to start in any
        state, and the control rule off.
      - medium
-     - The strongest mode that completes within CI's time runs, as the tools guide states with
-       what it leaves out.
+     - The strongest mode that completes within CI's time runs, as *Tools*, section Equivalence,
+       states with what it leaves out.
      - run equiv-modes; ``make equiv`` in CI
    * - DR-26
      - An ``hresetn`` pulse that falls and rises between two ``hclk`` edges is ignored by the

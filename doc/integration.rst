@@ -244,6 +244,12 @@ The block's inputs are assumed driven by a ``BUFx2_ASAP7_75t_R`` and its outputs
 on ``hclk`` and 500 ps in ``shift``. In the hand-off constraints each budget is written against
 the clock pin of a register near the mean arrival.
 
+The block's constraints bound the delay from ``rst_n`` to its registers to one core period and
+declare its hold false, because it is asserted asynchronously and released through the
+synchronizer. The timing models leave these exceptions out and carry ordinary setup and hold arcs
+from ``rst_n`` (a hold arc of 190.6 ps at SS), so the DSP core's top must apply the same two
+exceptions to the path into ``rst_n`` (run views-readback).
+
 Routing over the block
 ----------------------
 
@@ -264,8 +270,8 @@ Routing over the block
 The reserved M7 tracks are vertical, 0.032 um wide, at x = 0.144 + 0.192m um from the block's
 origin, one third of all M7 tracks (471 of 1,414 at the current width). The block has no wire or
 via on them, which the rules report shows, and the abstract leaves them free, which the project's
-abstract check confirms on the views of run signoff-3. The DSP core must place the block with its
-origin on the core's 0.192 um M7 pattern so that these tracks are the core's reserved ones.
+abstract check confirms (run views-readback). The DSP core must place the block with its origin on
+the core's 0.192 um M7 pattern so that these tracks are the core's reserved ones.
 
 Supplies
 --------
@@ -363,8 +369,9 @@ Hand-off views
 --------------
 
 ``make handoff``, which ``make signoff`` calls, writes the views into ``build/handoff/`` from the
-routed database. The views described here are those of the layout of run signoff-3 (commit
-37bd752). The release run, which writes them again from a clean checkout, has not been made yet.
+routed database. The views described here were written from the final layout, the one of run
+signoff-3, and read back in run views-readback. The release run, which writes them again from a
+clean checkout, has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +420,9 @@ routed database. The views described here are those of the layout of run signoff
 
 The repository's Makefile builds every view from its own checkout. The SRAM has only a typical
 timing view, so timing through the SRAMs is an estimate at SS and FF. No TT timing model is
-written.
+written, and no model of mode ``shift``. With the ``shift`` constraints, OpenSTA holds ``scan_en``
+at 1 and then disables the clock arc of every clock gate, so the registers behind the gates are not
+timed in that mode at the top (10,443 endpoints without an arrival, run views-readback).
 
 Software
 --------

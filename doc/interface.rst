@@ -161,9 +161,9 @@ Readout stream
 --------------
 
 A READOUT command sends BIN_COUNT/8 beats. Beat k carries bins 8k to 8k+7, bin 8k+j in
-``m_axis_tdata[32j+31:32j]``, and the last beat has ``m_axis_tlast`` at 1. Every bin that is sent is
-cleared to 0. Bins at or above BIN_COUNT are neither sent nor cleared; since every configuration
-change clears all bins, they hold 0 anyway.
+``m_axis_tdata[32j+31:32j]``, and the last beat has ``m_axis_tlast`` at 1. Every bin that is sent
+is cleared to 0. Bins at or above BIN_COUNT are neither sent nor cleared. Every configuration
+change clears all bins, so they hold 0 anyway.
 
 The stream follows AXI4-Stream. A beat is transferred on a rising edge of ``clk`` with
 ``m_axis_tvalid`` and ``m_axis_tready`` both 1. Once offered, a beat and its ``m_axis_tlast`` stay
@@ -185,7 +185,7 @@ most 10 core cycles later than it would with the pipeline empty.
 Registers
 ---------
 
-The slave decodes ``haddr[3:2]``; the upper address bits are left to the interconnect.
+The slave decodes ``haddr[3:2]``. The upper address bits are left to the interconnect.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +262,8 @@ Unused bits read as 0 and ignore writes, except in BIN_COUNT (see Configuration)
      - W1C
      - a core reset ended an outstanding command
 
-The sticky bits are cleared by ``hresetn``. A write of 1 clears a sticky bit; an event that arrives
-in the same cycle as that write leaves the bit set.
+The sticky bits are cleared by ``hresetn``. A write of 1 clears a sticky bit, but an event that
+arrives in the same cycle as that write leaves the bit set.
 
 AHB-Lite transfers
 ------------------
@@ -295,10 +295,10 @@ ends in bounded time.
 The core holds a taken configuration as pending, a later one replacing an earlier one, and applies
 it at the next point where no command is running: it stops the intake, waits until every vector
 taken has been counted, and installs the new values. If SATURATE or BIN_COUNT differs from the
-value in use, it then clears every bin (128 cycles) before it takes vectors or starts a command.
-A configuration taken before a command is therefore always applied before that command runs, and
-every vector and every readout sees one setting. A readout uses the values applied when it
-started; a configuration written during it is applied after it.
+value in use, it then clears every bin (128 cycles) before it takes vectors or starts a command. A
+configuration taken before a command is therefore always applied before that command runs, and
+every vector and every readout sees one setting. A readout uses the values applied when it started,
+and a configuration written during it is applied after it.
 
 Commands
 --------
@@ -343,7 +343,7 @@ and BIN_COUNT again. The core installs them when the clear ends, so it always us
 values, from its first vector on. Commands are refused while CORE_IN_RESET reads 1.
 
 A fabric reset (``hresetn`` low) returns the registers and sticky bits to their reset values. The
-core goes on with its traffic and with any command in progress; BUSY reads 1 while it runs, and its
+core goes on with its traffic and with any command in progress. BUSY reads 1 while it runs, and its
 DONE is reported if it ends after the fabric has left reset. After the fabric leaves reset the
 channel restarts, and the fabric then sends its reset configuration to the core, which applies it
 as above (and clears the bins if it differs from the values in use). BUSY reads 1 until that

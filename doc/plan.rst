@@ -10,14 +10,14 @@ its bank. A readout engine sums the partial counts, streams them out on a 256-bi
 and clears them. Software controls the unit through an AHB-Lite register slave on the fabric clock
 ``hclk`` (400 MHz).
 
-The block is one flat level, ``henan_hist``, on ASAP7. Synthesis gave 18,252 cells (run
-synthesis-1), far below the 48,000 that the plan was first sized for, and the planned size is
-corrected to the measured one (see Sizes). They and the eight small
-macros fit one placement and one sign-off run, so a hardened partition would add abstracts and
-budgets without any need for capacity. With a single level, flat timing across a hierarchy has
-nothing to judge. What is seen at the ports and registers is specified in *Henan-HIST interface*,
-and the signals between units in *Henan-HIST units*. The figures below that rest on the kit are
-taken from the ASAP7 LEF and slow-corner Liberty of the flow platform.
+The block is one flat level, ``henan_hist``, on ASAP7. Synthesis gives 17,823 cells (run
+signoff-3), far below the 48,000 that the plan was first sized for, and the planned size is
+corrected to the measured one (see Sizes). These cells and the eight small macros fit one placement
+and one sign-off run, so a hardened partition would add abstracts and budgets without any need for
+capacity. With a single level, flat timing across a hierarchy has nothing to judge. What is seen at
+the ports and registers is specified in *Henan-HIST interface*, and the signals between units in
+*Henan-HIST units*. The figures below that rest on the kit are taken from the ASAP7 LEF and
+slow-corner Liberty of the flow platform.
 
 Sizes
 -----
@@ -230,30 +230,30 @@ is a head and a queue behind it, and its depth follows from three facts:
   vector in one edge later;
 - a vector goes into the queue only while the head is held or the queue is not empty.
 
-Let the queue hold ``CREDITS`` - 1 = 5 vectors beside the head at some edge t. Then all six
-credits are in the head and the queue, and the youngest vector, taken at edge a, entered the queue
-by t, so t >= a + 4. No credit came back between a and t, since all six vectors taken by a are still
-there. If the head vector was loaded at or before a, it has stayed at least t - a + 1 >= 5 cycles,
-more than ROUNDS. If it was loaded after a, the head was empty before it (a vector leaving would
-have given back a credit), so the queue was empty then too, and only the vectors taken between
-that load minus 3 and a can have entered the queue since: at most 3. Both cases are impossible,
-so the queue never holds more than ``CREDITS`` - 2 = 4 vectors, while ROUNDS is no more than the 4
-edges from accept to the head. No vector arrives at a full queue either, even at an edge where the
-head takes one from it. Such a vector would be the youngest of six, taken at edge a with the head
-vector loaded exactly at a (it leaves 4 cycles later). The vector that left the head at a then held
-its credit up to a, so six credits were out after edge a - 1, and the ready register, loaded from
-that count, refused the vector at a. The bound is reached: with every vector's active lanes in one bank
+Let the queue hold ``CREDITS`` - 1 = 5 vectors beside the head at some edge t. Then all six credits
+are in the head and the queue, and the youngest vector, taken at edge a, entered the queue by t, so
+t >= a + 4. No credit came back between a and t, since all six vectors taken by a are still there.
+If the head vector was loaded at or before a, it has stayed at least t - a + 1 >= 5 cycles, more
+than ROUNDS. If it was loaded after a, the head was empty before it (a vector leaving would have
+given back a credit), so the queue was empty then too, and only the vectors taken between that load
+minus 3 and a can have entered the queue since: at most 3. Both cases are impossible, so the queue
+never holds more than ``CREDITS`` - 2 = 4 vectors, while ROUNDS is no more than the 4 edges from
+accept to the head. No vector arrives at a full queue either, even at an edge where the head takes
+one from it. Such a vector would be the youngest of six, taken at edge a with the head vector
+loaded exactly at a (it leaves 4 cycles later). The vector that left the head at a then held its
+credit up to a, so six credits were out after edge a - 1, and the ready register, loaded from that
+count, refused the vector at a. The bound is reached: with every vector's active lanes in one bank
 and ``vec_valid`` held high, one credit comes back every 4 cycles, the vector it lets in spends
 those 4 cycles in stages 0 to 3, and the head, that vector and 4 queued vectors hold the six
 credits.
 
 The allocator computes the depth from ``CREDITS`` and ``LANES`` this way (``QUEUE`` = 4 entries
 behind the head, ``DEPTH`` = 5 with the head) and keeps the assertion that no vector is written
-into a full queue. The first full pass had 5 queue entries, of which the fifth was never written;
-it was removed after that pass (DR-21 in *Henan-HIST design review*). An entry holds a valid bit and, per lane, a
-valid bit, the index and the increment (1 + 8 x 30 = 241 bits). The worst vector, 8 distinct bins
-in one bank, holds the head for 4 cycles. Any register added to the credit loop adds one edge, and
-the count and the buffer must then be derived again.
+into a full queue. The first full pass had 5 queue entries, of which the fifth was never written.
+It was removed after that pass (*Henan-HIST design review*, DR-21). An entry holds a valid bit and,
+per lane, a valid bit, the index and the increment (1 + 8 x 30 = 241 bits). The worst vector, 8
+distinct bins in one bank, holds the head for 4 cycles. Any register added to the credit loop adds
+one edge, and the count and the buffer must then be derived again.
 
 Bank update pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -606,10 +606,10 @@ pitch 0.192 um at offsets 0.016 and 0.080 um.
    * - supply stack landings, one for each M9 strap
      - 29
 
-The global router's capacity is reduced by half on M2 and M3 and by 30% on M4 to M7. In run
-port-buffers the global router's final congestion report showed no overflow on any layer (its
-busiest area at 82% of what detailed routing can fill), and the detailed route ended with 0
-violations. Sign-off's drc, lvs and routing checks passed on the layout of run layout-1.
+The global router's capacity is reduced by half on M2 and M3 and by 30% on M4 to M7. On the final
+layout (run signoff-3) the global router's final congestion report shows one track of overflow on
+one M2 edge, the detailed route ends with 0 violations, and sign-off's drc, lvs and routing checks
+pass. The layout of run port-buffers routed without overflow.
 
 Power grid
 ----------
@@ -639,17 +639,18 @@ straps on M9. The M9 straps are the block's supply pins.
 
 Via stacks join the rails to the M9 straps at every crossing. Each stack is one via column wide so
 that its M7 landing stays on one kept track, and the straps start at the first offset at which
-every landing does (VSS straps at x = 2.768 + 6.144k um, VDD straps half a pitch east). The M8 to M9 vias have a cut pitch of
-0.114 um. The M4 supply pins of each SRAM are joined to the M9 straps over it by stacks of one via
-column. The SRAM columns stand whole column steps apart, each two strap pitches, so straps of
-both nets cross every SRAM at the same offsets.
+every landing does (VSS straps at x = 2.768 + 6.144k um, VDD straps half a pitch east). The M8 to
+M9 vias have a cut pitch of 0.114 um. The M4 supply pins of each SRAM are joined to the M9 straps
+over it by stacks of one via column. The SRAM columns stand whole column steps apart, each two
+strap pitches, so straps of both nets cross every SRAM at the same offsets.
 
 The one-column stacks, which keep every landing on a kept track, replace the 2 x 2 cut arrays
 first planned for the SRAM pins, and the straps of 0.544 um at 6.144 um replace the first sizing
 of 1.6 um at 18 um. The drop of the built grid is taken from sign-off.
 
-The specification limits static drop to 2% per rail, which is 14 mV at TT (0.70 V), and states
-3 mW for each SRAM. Sign-off measures the drop at TT with that SRAM power (run layout-1).
+The specification limits static drop to 2% per rail, which is 14 mV at TT (0.70 V), and states 3 mW
+for each SRAM. Sign-off measures the drop at TT with that SRAM power. The figures below are those
+of the final layout (run signoff-3), and the first full pass (run signoff-2) gave the same.
 
 .. list-table::
    :header-rows: 1
@@ -664,8 +665,8 @@ The specification limits static drop to 2% per rail, which is 14 mV at TT (0.70 
      - 1.14%
      - 2%
 
-Sign-off power on the workload at TT is 73.6 mW, of which 63.9 mW is the SRAMs' estimate (run
-layout-1).
+Sign-off power on the workload at TT is 73.5 mW, of which 63.9 mW is the SRAMs' estimate (run
+signoff-3).
 
 Clock tree
 ----------
@@ -693,10 +694,10 @@ tree of its own. The budgets above take an insertion delay of 300 ps.
    * - registers on port paths in ``shift``
      - 500 ps
 
-In run layout-1 the project's skew script measures a core skew of 51.9 ps at SS and 28.4 ps at FF
-over 6,451 registers and 16 SRAM clock pins, and finds all 512 port registers within 55.5 ps of
-the mean. Sign-off's clocks check passes, with a port skew on ``clk`` of 12 ps at SS against
-55.55 ps.
+On the final layout (run signoff-3) the project's skew script measures a core skew of 21.3 ps at
+SS and 12.4 ps at FF over 6,208 registers and 16 SRAM clock pins, and finds all 508 port registers
+within 55.5 ps of the mean. Sign-off's clocks check passes, with a port skew on ``clk`` of 10.2 ps
+at SS against 55.55 ps. The first layout (run layout-1) gave 51.9 ps at SS and 28.4 ps at FF.
 
 A port register away from the mean uses part of its port budget, and the zero minimum delays set
 a preferred side. An input register late by d needs d + 11 ps of path delay at FF (8 ps of hold
@@ -716,9 +717,10 @@ The specification allows at most 35% of cells in SLVT and LVT without limit. On 
 chain of seven mixed gates at SS, the kit's Liberty gives 506 ps in RVT, 371 ps in LVT and 297 ps
 in SLVT. An inverter leaks about 0.05 nW in RVT, 0.5 nW in LVT and 5 nW in SLVT at TT.
 
-Clock buffers are LVT. Synthesis maps most cells in RVT, 16,162 of the 18,252, with 1,338 in LVT
-and 752 (4.1%) in SLVT (run synthesis-1), and the scan flops of the routed netlist are RVT. The
-share is counted by the project's own script on the synthesized netlist and on the final layout.
+Clock buffers are LVT. Synthesis maps most cells in RVT, 15,705 of the 17,823, with 1,354 in LVT
+and 764 (4.3%) in SLVT (run signoff-3), and the scan flops of the routed netlist are RVT. The
+placed cells of the final layout are 5.0% SLVT. The share is counted by the project's own script
+on the synthesized netlist and on the final layout.
 
 Scan
 ----
@@ -754,10 +756,11 @@ Reset synchronizer flops and the first stage of each synchronizer are left out o
      - about 7,100
 
 The planned bits were counted on the RTL where a unit existed and estimated for the rest.
-Synthesis gives 6,545 registers (run synthesis-1). Of these, 6,526 are scan flops in eight chains
-of 815 or 816 with one lockup latch, and 19 are left out of the chains as above. One load takes
-816 cycles, 8.2 us at 100 MHz. The project's scan shift simulation passes through every chain on
-the routed netlist.
+Synthesis gives 6,303 registers (run signoff-3). Of these, 6,284 are scan flops in eight chains
+of 785 or 786 with one lockup latch, and 19 are left out of the chains as above. One load takes
+786 cycles, 7.86 us at 100 MHz. The project's scan shift simulation passes through every chain on
+the routed netlist. The first full pass had 6,545 registers and chains of 815 or 816 (runs
+synthesis-1 and sram-clock).
 
 Figures to be measured
 ----------------------
@@ -776,16 +779,16 @@ Figures to be measured
      - synthesis-1, signoff-3
    * - cell area with padding, scan-mapped
      - 6,720 um2
-     - 3,783 um2 (3,567 of cells, 216 of padding)
-     - layout-1
+     - 3,783 um2 (3,567 of cells, 216 of padding); 3,761 um2 (3,551 and 210) after DR-21
+     - layout-1, floorplan-frozen
    * - outline
      - core 107.2 x 160.8 um
      - die 90.45 x 135.54 um, core 88.29 x 133.38 um, fixed at RTL freeze (commit 1f65e4d)
      - layout-1
    * - start utilization
      - 52%
-     - 51.98% with 3,116 taps
-     - layout-1
+     - 51.98% with 3,116 taps; 51.02% after DR-21
+     - layout-1, floorplan-frozen
    * - setup slack at SS
      - as estimated above
      - +42.3 ps, then +50.2 ps; +80.1 ps on the final layout

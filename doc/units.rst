@@ -3,7 +3,7 @@ Henan-HIST units
 
 The block is one level, ``henan_hist``, built from the units below. ``LANES`` is 8 and the merged
 increment is ``INC_W = 16 + $clog2(LANES)`` bits wide (19). A slot, bank update pipeline and SRAM
-number s = 2 * bank + replica, bank = ``index[1:0]``; the SRAM word is ``index[9:3]`` and the half
+number s = 2 * bank + replica, bank = ``index[1:0]``. The SRAM word is ``index[9:3]`` and the half
 of the word is ``index[2]`` (half 0 in bits [31:0]).
 
 Instances of the top
@@ -35,7 +35,7 @@ Instances of the top
    * - ``u_pipe_0`` ... ``u_pipe_7``
      - ``hist_bank_pipe``
      - ``clk``
-     - stage 7 onwards, one per SRAM; ``u_pipe_N/u_sram/u_macro`` is the SRAM
+     - stage 7 onwards, one per SRAM; ``u_pipe_N.u_sram.u_macro`` is the SRAM
    * - ``u_readout``
      - ``hist_readout``
      - ``clk``

@@ -18,5 +18,5 @@ sign-off.
    faults
 
 Every figure equals run signoff-2, so the committed files rebuild the signed-off layout exactly
-at four router threads. The lock check had nothing to compare in that folder, which has no locked
-copy beside it; it passed in run signoff-2.
+with the thread counts that the scripts set. The lock check had nothing to compare in that folder,
+which has no locked copy beside it; it passed in run signoff-2.

@@ -4,7 +4,7 @@ equiv-modes: the strongest equivalence check that completes in CI
 CI's equivalence check (``make equiv``) compared the placed, scan-stitched netlist with the RTL
 with registers matched by behaviour, the reference free to start in any state and glitches on
 clocks and resets not looked for. The stronger settings of the equivalence checker were each run
-on the inputs of commit 37bd752, with four threads. The tools guide (*Equivalence*) names each
+on the inputs of commit 37bd752, with four threads. *Tools*, section Equivalence, names each
 setting and states what a pass proves.
 
 .. list-table::

@@ -15,7 +15,7 @@ synthesis, with the cell and SRAM models of ``sim/``:
    * - simulator
      - 9
      - 1
-     - ``rtl/henan_hist.v:50: error: $error: henan_hist: LANES = 9, outside the allowed 6 to 8``
+     - ``henan_hist: LANES = 9, outside the allowed 6 to 8``, from the check in ``henan_hist``
    * - simulator
      - 5
      - 1
@@ -27,7 +27,7 @@ synthesis, with the cell and SRAM models of ``sim/``:
    * - synthesis
      - 9
      - 1
-     - ``henan_hist: LANES = 9, outside the allowed 6 to 8 (henan_hist.g_lanes_out_of_range)``
+     - the same message, naming the generate block ``g_lanes_out_of_range``
    * - synthesis
      - 8
      - 0

@@ -31,4 +31,5 @@ repairs built from ``INVxp33`` cells because the constraints hold ``scan_en`` co
 constant net has no slew in the flow's timer. The flow had no port buffering, so 48 ports met
 logic directly. The fix is the run port-buffers.
 
-The detailed router converged to 0 violations. Area and cell counts of this run were not kept: the next run overwrote them.
+The detailed router converged to 0 violations. Area and cell counts of this run were not kept,
+because the next run overwrote them.

@@ -37,12 +37,29 @@ earlier one without the kept trees, which had 4 slew misses left on a tree that 
 stage had rebuilt). The full run follows with the bench and RTL changes.
 
 The global router's final congestion report shows no overflow on any layer, with its tightest
-area at 82% of what detailed routing can fill; the overflow lines before it belong to its
+area at 82% of what detailed routing can fill. The overflow lines before it belong to its
 intermediate passes.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M3              232527         71802           30.88%             0 /  0 /  0
-   M4              232421         56723           24.41%             0 /  0 /  0
-   Total          1232499        258698           20.99%             0 /  0 /  0
+   * - layer
+     - resource
+     - demand
+     - usage
+     - overflow
+   * - M3
+     - 232,527
+     - 71,802
+     - 30.88%
+     - 0
+   * - M4
+     - 232,421
+     - 56,723
+     - 24.41%
+     - 0
+   * - all layers
+     - 1,232,499
+     - 258,698
+     - 20.99%
+     - 0

@@ -1,5 +1,5 @@
 queue-probe: the replay queue one entry short of its bound
-=========================================================
+==========================================================
 
 On the RTL of commit 53fabd4 with the testbench that added run test=queue_worst, in a scratch copy
 of the repository. The queue was made one entry smaller than the derived bound, and
@@ -11,12 +11,11 @@ nothing else changed:
    +  localparam QUEUE = ROUNDS <= ENTRY_EDGES ? CREDITS - 3 : CREDITS - 1;
 
 In the four-state simulator, run test=queue_worst exited 1. The allocator's assertion that no
-vector is written into a full queue fired first, then the bench's own port checks:
+vector is written into a full queue (``henan_hist_tb.dut.u_alloc``) failed first, at 258.54 ns,
+and then the bench's own port checks:
 
 .. code-block:: text
 
-   ERROR: rtl/hist_alloc.v:336: [ProcAssertFail] concurrent assertion failed
-          Time: 258540  Scope: henan_hist_tb.dut.u_alloc
    BENCH FAIL at 269.660 ns: vec_ready 1, the credit loop gives 0 (0 credits, 4 queued)
    BENCH FAIL at 274.108 ns: vector from stage 3 meets a full replay queue
    BENCH FAIL at 274.108 ns: replay queue holds 5 vectors, over the bound of 4

@@ -114,3 +114,22 @@ Power is unchanged within 0.01 mW, because the SRAMs' estimate (63.9 mW) dominat
 workload's activity is the same. The outline, the pins, the macro places and the power grid are
 those of the first full pass. Not run here: the project's own scripts on layouts a to c, which
 were not kept.
+
+Run signoff-3
+-------------
+
+The whole sign-off (``signoff run signoff/henan_hist.toml --record``) ran on the final layout at
+commit 37bd752 and failed one check of 28. Excerpts of its report are in
+``runs/reports/signoff-3.txt``.
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed, 149 s
+           fail other/rst_n: hresetn: matches no crossing that an earlier entry has not taken
+   SIGNOFF FAIL henan_hist (not signed off): 27 passed; failed: crossings
+
+The shift-mode ``[[crossing]]`` entry for the resets still named ``hresetn``, which since DR-26
+reaches only fabric registers, so the entry covered no crossing. Commit e463e6e took ``hresetn``
+out of the entry, and the crossing check alone then passed on the same layout (8 of 8 items). The
+whole sign-off has not been run again since, and the sign-off figures of the final layout above
+are those of this run.

@@ -20,8 +20,9 @@ port-buffers, took 11 minutes (116 CPU minutes).
    faults, record
 
 Coverage reached 100% of lines (601) and branches (241). Mutants: 26 of 30 caught (bar 26) and
-17 of 20 in control logic (bar 14). The 7 survivors are listed in the README with the reason that
-no port shows them.
+17 of 20 in control logic (bar 14). The 7 survivors are the subject of review finding DR-22. Two
+of them were later caught by new tests, and *Henan-HIST testbench* states why no port shows each
+of the other five.
 
 The project's skew script failed on this layout (124.7 ps against 80 ps), which run sram-clock
 mends. Sign-off's own clocks check passed: it judges the port registers (12 ps from the mean at

@@ -2,12 +2,12 @@ synthesis-1: size of the full design
 ====================================
 
 Synthesis of the full design at commit a58d01e (``LANES`` = 8, four banks of two replicas, eight
-SRAMs, 1,024 bins), run by ``make synth``.
+SRAMs, 1,024 bins), run by ``make synth``. The synthesis report gave 18,260 cells with the eight
+SRAMs, 6,545 of them registers, and an area of 5,298.2 um2. Its estimate of the layout missed the
+1,111 ps clock by 13 ps. The project's threshold-voltage count of the netlist gave:
 
 .. code-block:: text
 
-   Note: [FLOW-040] 18260 cells, 6545 of them registers, area 5298.2; the clock of 1111 ps is
-   missed by 13 ps, at clk, by an estimate of the layout
    cells 18252: RVT 16162, LVT 1338, SLVT 752 (4.1%, limit 35%)
 
 The design comes to 18,252 cells against the planned 48,000, 38% of the plan. The lane count is
