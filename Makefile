@@ -28,7 +28,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) $(SYNTH_DIR) $(TOP) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	grep -h '$(SYNTH_SUMMARY)' $(SYNTH_DIR)/synth.log
 	scripts/vt_share $@ | tee $(SYNTH_DIR)/vt_share.txt
 
 synth: $(SYNTH_NETLIST)
@@ -49,7 +49,7 @@ $(EQUIV_DIR)/inputs.sha256: $(EQUIV_INPUTS) FORCE
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	$(EQUIV) $(TOP) $(LAST_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/run $(RTL) > $(EQUIV_DIR)/equiv.log 2>&1 \
 	    || { tail -n 20 $(EQUIV_DIR)/equiv.log; exit 1; }
-	grep -h 'Verdict' $(EQUIV_DIR)/equiv.log
+	grep -h '$(EQUIV_SUMMARY)' $(EQUIV_DIR)/equiv.log
 	cp $< $@
 
 equiv: $(EQUIV_DIR)/passed

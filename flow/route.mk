@@ -13,7 +13,7 @@ $(PNR_DIR)/$(1).sha256: $(3) $(ROUTE_COMMON) flow/$(2).tcl FORCE
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 	$$(PNR_ENV) SHIFT_SDC_FILES=$(SHIFT_SDC) $(5) $$(ROUTER) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/$(1).log; exit 1; }
-	@grep -h '^timing \|worst slack\|Violations left\|violations = 0\|^antenna\|^ECO\|Overflow: ' \
+	@grep -h '^timing \|worst slack\|^antenna\|^ECO\|$(ROUTER_SUMMARY)' \
 	    $(PNR_DIR)/$(1).log | tail -n 12 || true
 
 $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb
