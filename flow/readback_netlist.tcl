@@ -37,6 +37,11 @@ with_output_to_variable log {check_setup -verbose -unconstrained_endpoints -no_c
 puts -nonewline $log
 if {[string trim $log] ne ""} {
   puts "check_setup: findings above"
+  # in shift the timer passes no edge through a clock gate held open by scan_en, so only func
+  # must be clean
+  if {[info exists ::env(READBACK_SETUP_CLEAN)] && $::env(READBACK_SETUP_CLEAN)} {
+    stop "check_setup reports findings for $constraints"
+  }
 } else {
   puts "check_setup: clean"
 }

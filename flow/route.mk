@@ -115,7 +115,8 @@ $(VIEWS_DIR)/model.passed: $(MODEL_CHECK_INPUTS) scripts/check_model.py scripts/
 $(VIEWS_DIR)/sdc_%.passed: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_SS.spef \
     flow/readback_netlist.tcl
 	! grep -nE '^\s*(source|read_sdc)\b' $<
-	$(READBACK_ENV) READBACK_CORNER=SS READBACK_MODE=$* $(READBACK_TIMER) flow/readback_netlist.tcl \
+	$(READBACK_ENV) READBACK_CORNER=SS READBACK_MODE=$* READBACK_SETUP_CLEAN=$(if $(filter func,$*),1,0) \
+	    $(READBACK_TIMER) flow/readback_netlist.tcl \
 	    > $(VIEWS_DIR)/sdc_$*_SS.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/sdc_$*_SS.log; exit 1; }
 	grep -h -A2 '^readback' $(VIEWS_DIR)/sdc_$*_SS.log
 	touch $@

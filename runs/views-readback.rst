@@ -246,3 +246,13 @@ Not checked
 - The LEF is 34 MB (33,957,460 bytes), because every shape is kept at a bloat factor of 0. It was
   read in the test top level, but no top-level route over the block was tried, and the abstract
   was not compared with the GDS. The abstract check does not judge end-of-line or corner spacing.
+
+After this run, the check of the hand-off constraints was made to fail when ``check_setup``
+reports any finding in mode ``func`` (commit that follows 3644c68). A copy of the func constraints
+without the two lines that give ``vec_valid`` its input delays made it fail as intended::
+
+   check_setup: findings above
+   ERROR: check_setup reports findings for bad_func.sdc
+
+In mode ``shift`` the findings above are expected and listed, so that mode is read for clean
+loading only.
