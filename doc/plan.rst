@@ -517,8 +517,8 @@ builds the frozen one (``frozen_die`` in the flow's settings). The replay queue 
 first full pass (see "Intake credits and replay buffer") removed 243 registers and the
 fabric-reset register of DR-26 added one, and the same
 outline then starts at 51.02% utilization (6,284 scan flops, 3,551 um2 of cells and 210 um2 of
-padding). The floorplan check holds the outline to the frozen one and the utilization at or below
-52%.
+padding). The floorplan check holds the outline to the frozen one and the
+utilization between 50% and 52.5%.
 
 Macros
 ~~~~~~

@@ -137,6 +137,11 @@ checks-cases: $(SIM_CELLS)
 	    --bench $(CASES_DIR)/chain_no_lockup_tb.v --summary $(CASES_DIR)/chain_no_lockup.json; test $$? -eq 1
 	$(call checks_simulate,scripts/reset_xcheck_tb.sv tests/cases/reset/unreset_ready.v,reset_xcheck_tb) \
 	    > $(CASES_DIR)/unreset_ready.log 2>&1; test $$? -ne 0 && grep '^XCHECK FAIL' $(CASES_DIR)/unreset_ready.log
+	scripts/vt_share tests/cases/vt/slvt_heavy.v; test $$? -eq 1
+	$(PYTHON) scripts/check_floorplan --start tests/cases/floorplan/bad_placement.def \
+	    --placed tests/cases/floorplan/bad_placement.def --settings flow/settings.tcl \
+	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) \
+	    --report $(CASES_DIR)/floorplan_bad.rpt; test $$? -eq 1 && grep -q '^FLOORPLAN FAIL' $(CASES_DIR)/floorplan_bad.rpt
 	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
 	    --lef tests/cases/abstract/clean.lef --report $(CASES_DIR)/abstract_clean.rpt
 	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
