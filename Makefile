@@ -8,7 +8,7 @@ CONFIG = signoff/$(TOP).toml
 
 include tools/tools.mk
 
-# A stage reruns when the content of its inputs changes, never on a date alone: its stamp holds a
+# a stage reruns when the content of its inputs changes, never on a date alone: its stamp holds a
 # hash of the input files and settings, and is rewritten only when that hash changes.
 define stamp
 	@mkdir -p $(@D)

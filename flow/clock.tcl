@@ -73,7 +73,7 @@ proc register_mean_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
-# The macro's clock pins get a buffer of their own beside them. It is fed from the ungated tree
+# the macro's clock pins get a buffer of their own beside them. It is fed from the ungated tree
 # net nearby whose arrival, through that buffer into the pins' load of about 50 fF, comes nearest
 # the registers' mean. A copy of the nearest leaf, fed from the leaf's input, was 60 ps early or
 # late, depending on the leaf's size and level.

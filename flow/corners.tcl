@@ -65,7 +65,7 @@ proc read_modes {{modes ""}} {
   set_mode [lindex $::modes 0]
 }
 
-# The fast Liberty warns of arcs that it lacks at the first timing update, which the constraint
+# the fast Liberty warns of arcs that it lacks at the first timing update, which the constraint
 # check would take for findings of its own, so timing is brought up to date before it. The check
 # covers the functional mode, where the shift mode counts the unread AHB inputs as endpoints.
 proc check_corner_constraints {} {

@@ -9,7 +9,7 @@ check_corner_constraints
 source $::env(FLOW_DIR)/padding.tcl
 set block [ord::get_db_block]
 
-# The SRAM clock pins leave the net before the tree is built and join the register tree after it,
+# the SRAM clock pins leave the net before the tree is built and join the register tree after it,
 # because the tree builder would give them a macro tree of their own, clocked apart from the
 # pipeline flops that talk to them.
 set sram_clocks {}

@@ -23,7 +23,7 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# The later repairs see these nets as constant and would rebuild the trees from the smallest
+# the later repairs see these nets as constant and would rebuild the trees from the smallest
 # inverters, so the trees are kept as built here.
 foreach port {scan_en test_mode} {
   set nets [list [[ord::get_db_block] findNet $port]]

@@ -22,7 +22,7 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
 }
 report_clock_corners "before the ECO"
 
-# Up to three rounds of repair and incremental routing, each judged on fresh parasitics. A routed
+# up to three rounds of repair and incremental routing, each judged on fresh parasitics. A routed
 # design without violations is left as it is.
 for {set round 1} {$round <= 3} {incr round} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -34,7 +34,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 
-  # Cells that stand before the repair are held in place while the new and resized ones are
+  # cells that stand before the repair are held in place while the new and resized ones are
   # legalized, so that the routing of the rest stays as it is.
   array unset before
   foreach inst [$block getInsts] {

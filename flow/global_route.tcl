@@ -9,7 +9,7 @@ read_modes
 check_corner_constraints
 source $::env(FLOW_DIR)/padding.tcl
 
-# Signals take M2 to M7 on the floorplan's track grid, which already leaves one M7 track in three
+# signals take M2 to M7 on the floorplan's track grid, which already leaves one M7 track in three
 # out. Tree nets that reach no register or macro pin, the trunk, keep to M6 and M7.
 set_routing_layers -signal $signal_layers -clock M6-M7
 set_global_routing_layer_adjustment M2-M3 0.5

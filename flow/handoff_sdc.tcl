@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_modes
 read_spef $::env(RESULTS_DIR)/final.spef
 
-# The mode's constraints run a second time in an interpreter of their own, where each timing
+# the mode's constraints run a second time in an interpreter of their own, where each timing
 # command is written out with its words resolved and each object query is kept as written. The
 # port budget helper is answered by this session, with the routed tree and the parasitics of both
 # corners, so that the written file reads no other file.

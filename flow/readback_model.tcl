@@ -3,7 +3,7 @@ set handoff $::env(HANDOFF_DIR)
 set corner $::env(READBACK_CORNER)
 set view $::env(READBACK_VIEW)
 
-# The block stands in a small top level either as its abstract and model, as the DSP core reads
+# the block stands in a small top level either as its abstract and model, as the DSP core reads
 # them, or as its routed netlist and parasitics, to compare. The model is read with the cell LEFs
 # so that its pins are checked against the abstract's.
 foreach vt {RVT LVT SLVT} {
@@ -48,7 +48,7 @@ set_output_delay 0 -clock clk [all_outputs]
 set_input_delay 0 -clock hclk [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
 set_output_delay 0 -clock hclk [get_ports {hrdata[*] hreadyout hresp}]
 
-# Clocks are propagated, as at the top level after its tree. With ideal clocks the timer takes the
+# clocks are propagated, as at the top level after its tree. With ideal clocks the timer takes the
 # model's insertion delay off its clock pin, as if the top's tree reached the block early, which
 # the netlist view does not do, so the two views would no longer compare.
 set_propagated_clock [all_clocks]
@@ -57,7 +57,7 @@ with_output_to_variable log {check_setup -verbose -unconstrained_endpoints -no_c
 puts -nonewline $log
 puts "check_setup: [expr {[string trim $log] eq "" ? "clean" : "findings above"}]"
 
-# Paths inside the routed netlist count in its worst slack, so only the paths through the block's
+# paths inside the routed netlist count in its worst slack, so only the paths through the block's
 # ports compare the two views.
 puts "readback $view $corner"
 if {$view eq "model"} {

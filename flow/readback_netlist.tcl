@@ -19,7 +19,7 @@ read_verilog $handoff/henan_hist.v
 link_design henan_hist
 read_spef $handoff/henan_hist_$corner.spef
 
-# The hand-off constraints stand alone. The project's own constraints can be read instead, to
+# the hand-off constraints stand alone. The project's own constraints can be read instead, to
 # compare, and then need the built tree that their port budget helper follows.
 set constraints $handoff/henan_hist_$mode.sdc
 if {[info exists ::env(READBACK_SDC)] && $::env(READBACK_SDC) ne ""} {

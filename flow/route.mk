@@ -4,7 +4,7 @@ ROUTE_COMMON = flow/corners.tcl flow/clock.tcl flow/checks.tcl flow/settings.tcl
 # the stages after the tree repair and report the shift mode beside the functional one
 SHIFT_SDC = constraints/shift.sdc
 
-# Each stage reads the database of the one before and writes its own, with a DEF beside it.
+# each stage reads the database of the one before and writes its own, with a DEF beside it.
 # $(1) stage name, $(2) script, $(3) inputs besides the common scripts, $(4) settings to hash
 define route_stage
 $(PNR_DIR)/$(1).sha256: $(3) $(ROUTE_COMMON) flow/$(2).tcl FORCE
@@ -149,7 +149,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF) $(HANDOFF_CHECKS)
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 
-# Read-back of the hand-off, a recorded run outside CI: the abstract and model in a small top
+# read-back of the hand-off, a recorded run outside CI: the abstract and model in a small top
 # level beside the routed netlist in the same place, and each mode's constraints at both corners.
 READBACK_DIR = $(VIEWS_DIR)/readback
 

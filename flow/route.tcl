@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_modes
 check_corner_constraints
 
-# The kit's SRAM has its signal pins 24 nm wide on the macro edge and M4 supply pins 24 nm inside
+# the kit's SRAM has its signal pins 24 nm wide on the macro edge and M4 supply pins 24 nm inside
 # them. Where an M5 track runs just inside that edge, the router reaches the pins through vias
 # there that short to the supply pins, so V4 and M5 are kept out of the strip along the pin edge.
 set block [ord::get_db_block]

@@ -5,7 +5,7 @@ PNR_COMMON = flow/kit.tcl flow/checks.tcl flow/settings.tcl
 PNR_ENV = PLATFORM_DIR=$(PNR_KIT) FLOW_DIR=flow RESULTS_DIR=$(PNR_DIR) \
     NETLIST=$(SYNTH_NETLIST) SDC_FILES="$(PNR_SDC)"
 
-# Each stage reads the database of the one before and writes its own, with a DEF beside it.
+# each stage reads the database of the one before and writes its own, with a DEF beside it.
 # $(1) stage name, $(2) script, $(3) inputs besides the common scripts
 define pnr_stage
 $(PNR_DIR)/$(1).sha256: $(3) $(PNR_COMMON) flow/$(2).tcl FORCE

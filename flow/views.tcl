@@ -12,7 +12,7 @@ set process [dict get {slow SS fast FF} $corner]
 set views $::env(VIEWS_DIR)
 write_timing_model -scene func_$corner -library_name henan_hist_$process $views/henan_hist_$process.lib
 
-# The abstract keeps every shape as drawn. Grown or merged M7 shapes come within the wide-metal
+# the abstract keeps every shape as drawn. Grown or merged M7 shapes come within the wide-metal
 # spacing of the tracks that the block leaves free, and would close them to the routing above.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 0 $views/henan_hist.lef

@@ -1,6 +1,3 @@
-# clock skew at one corner, from a routed layout with propagated clocks
-# settings come from the environment (see scripts/checks.mk)
-
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     if {$default ne ""} { return $default }
@@ -52,7 +49,7 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
 }
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 
-# Drivers left without parasitics must be on nets without loads (unread inputs, unused outputs),
+# drivers left without parasitics must be on nets without loads (unread inputs, unused outputs),
 # since a loaded net without them would be timed as ideal wire.
 set unannotated {}
 set partial {}

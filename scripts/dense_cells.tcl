@@ -1,4 +1,3 @@
-# the floorplan's own list of pin-dense masters, written out for the rules check
 set platform $::env(CHECKS_KIT)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
