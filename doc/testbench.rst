@@ -276,13 +276,13 @@ mutant is caught by the same run, and the same five survive.
        ns and the ready level was low in every cycle of it.
    * - 12
      - ``u_pipe_7.u_sram``: read enable stuck at 1
-     - Survives, equivalent. The SRAM then reads every cycle. Its read data is used only in the
+     - Survives. No port or register can differ. The SRAM then reads every cycle. Its read data is used only in the
        cycle after a read that the pipeline or the readout issued (by the forward selects and by
        the readout's replica sum), and those reads take place in both designs at the same edges
        and addresses, so no count, beat or STATUS bit can differ.
    * - 23
      - ``u_alloc.queue_may_write``: the test for a non-empty queue taken as always true
-     - Survives, equivalent. The queue entry under the write pointer is then clocked whenever the
+     - Survives. No port or register can differ. The queue entry under the write pointer is then clocked whenever the
        queue is not full, not only when a vector may arrive. That entry is free whenever the queue
        is not full, so the extra write only changes an entry that no read takes before a real
        write replaces it. The only effect is clock power.
@@ -292,7 +292,7 @@ mutant is caught by the same run, and the same five survive.
        overwrites the front vector.
    * - 99
      - ``u_readout``: the condition that loads ``rule_saturate`` at a READOUT's start inverted
-     - Survives, equivalent. ``rule_saturate`` then follows the core's SATURATE in every cycle
+     - Survives. No port or register can differ. ``rule_saturate`` then follows the core's SATURATE in every cycle
        but the start cycle. The core installs a new SATURATE only between commands, at least one
        edge before a READOUT starts, and never during one, so both copies hold the same value
        whenever the readout sums replicas. The same scratch runs found the two equal in every
