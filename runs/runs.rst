@@ -201,3 +201,13 @@ cells without taps and fill.
      - none
      - none
      - none
+   * - `flow-checks-probe <flow-checks-probe.rst>`_
+     - 37bd752, scratch sessions
+     - the flow's constraint, macro and supply checks on bad inputs (fail as intended)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
