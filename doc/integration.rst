@@ -369,9 +369,9 @@ Hand-off views
 --------------
 
 ``make handoff``, which ``make signoff`` calls, writes the views into ``build/handoff/`` from the
-routed database. The views described here were written from the final layout, the one of run
-signoff-3, and read back in run views-readback. The release run, which writes them again from a
-clean checkout, has not been made yet.
+routed database. The views of release 1.0 were written by run release-1 from a clean checkout of
+the release commit, on the layout of run signoff-3, which that run rebuilt unchanged, and were
+read back in run views-readback.
 
 .. list-table::
    :header-rows: 1

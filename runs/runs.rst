@@ -211,3 +211,14 @@ cells without taps and fill.
      - none
      - none
      - none
+   * - `release-1 <release-1.rst>`_
+     - b4b0288
+     - GDS from a clean checkout, full sign-off with ``--record`` (PASS), ``--release`` (PASS) and
+       own scripts (pass)
+     - +80.1 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 1 track on one M2 edge
+     - 0 (sign-off drc)
+     - 6,124 um2, 52%
+     - 17,823 synthesized, 21,566 placed
