@@ -49,4 +49,4 @@ scripts passed on it:
 The gate-level runs of sign-off (24 of 24) include the pulses between ``hclk`` edges that run
 test=reset_fabric gained in commit bb5aa83. The hand-off folder's manifest names commit b4b0288.
 Not run here: the read-back of the views (run views-readback, on the same layout), and CI, which
-passed separately on commit 859ff4d.
+passed separately on commits 859ff4d and e0dd061.
