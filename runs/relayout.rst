@@ -61,7 +61,9 @@ to 40 and then 60 ps let the repair resize and swap threshold voltages on those 
 
 The 60 ps margin was kept (commit 37bd752). It cost 15 um2 of cell area and raised the SLVT share
 from 3.5% to 5.1%, against a limit of 35%. Global-route overflow stayed at one track on one M2
-edge, and the detailed router ended with no violation in every layout. The final layout, with the
+edge in layouts a to c, and the final layout has none in the global router's final congestion
+report (its tightest area is filled to 76%). The detailed router ended with no violation in every
+layout. The final layout, with the
 fabric-reset register, placed differently again and ended at +80.1 ps. Hold at FF rose from +6.3 to
 +8.2 ps.
 
@@ -96,7 +98,7 @@ First full pass and final layout:
      - +29.1 ps, +8.2 ps
    * - global-route overflow
      - 1 track on one M2 edge
-     - 1 track on one M2 edge
+     - none
    * - DRC (router, sign-off deck)
      - 0, pass
      - 0, pass

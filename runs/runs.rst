@@ -177,7 +177,7 @@ cells without taps and fill.
      - +80.1 (sign-off)
      - 0
      - +8.2 (sign-off)
-     - 1 track on one M2 edge
+     - none
      - 0 (sign-off drc)
      - 6,124 um2, 52%
      - 17,823 synthesized, 21,566 placed
@@ -218,7 +218,7 @@ cells without taps and fill.
      - +80.1 (sign-off)
      - 0
      - +8.2 (sign-off)
-     - 1 track on one M2 edge
+     - none
      - 0 (sign-off drc)
      - 6,124 um2, 52%
      - 17,823 synthesized, 21,566 placed
