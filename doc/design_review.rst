@@ -6,7 +6,8 @@ its budgets recomputed against the specification, before design work. Findings D
 come from the second review, of the rules for configuration, commands, resets and status in
 *Henan-HIST interface*, and changed the plan again. Findings DR-21 to DR-25 come from the review
 after the first full pass, and DR-26 from a simulation probe of the reset timing written for the
-integration notes. *Henan-HIST plan* carries every fix.
+integration notes. *Henan-HIST plan* carries every fix. The kept readout of release 1.1 had a
+review of its own, in the last section.
 
 Severity is high for a wrong result, a hang or a target that cannot be met, medium for lost
 throughput or margin or a rule left open, and low for a corner case with a local fix.
@@ -269,3 +270,91 @@ throughput or margin or a rule left open, and low for a corner case with a local
        *Henan-HIST interface* (Resets) states it.
      - bench run test=reset_fabric (pulses between two edges at several phases of a handshake and
        a command; the run fails on the RTL before the fix, run glitch-probe)
+
+Functional ECO 1 (release 1.1)
+------------------------------
+
+The kept readout and the method of its ECO were reviewed against the requirements, the plan of
+the change and the released interface before the RTL patch was written. Findings E-1 to E-3 were
+answered in the plan of the change, and K-1 to K-5 came from a second reading of it by a reviewer
+who had no part in it. The same severity scale applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E-1
+     - BIN_COUNT = 256 is written, then CTRL = READOUT | KEEP at once. The core takes the command
+       while the configuration clear is still sweeping, and a KEEP level raised then stops the
+       clear's writes, so about 100 words keep counts made under the old setting, which the kept
+       readout streams and keeps. The same follows a fabric reset whose reset configuration
+       differs, with READOUT | KEEP written in its first ``hclk`` cycle.
+     - high
+     - The KEEP level rises on the move from draining into the readout and is 0 in every control
+       sweep (configuration clear, CLEAR and the init sweep).
+     - bench runs test=bincount and test=reset_fabric (both sequences, then a plain readout of all
+       bins)
+   * - E-2
+     - Wrap mode, bin 0 at 0xF000_0000 in replica 0 and 0x2000_0000 in replica 1. A readout that
+       only skips the clear streams 0x1000_0000 and sets SATURATED. Software clears SATURATED and
+       reads again with KEEP, and SATURATED is set again with no new addition.
+     - high
+     - A kept readout folds each bin: the streamed value goes back into replica 0 and replica 1 is
+       cleared, so no carry stays between the replicas.
+     - bench run test=counts (the sequence in wrap and saturate mode, SATURATED read after each
+       readout)
+   * - E-3
+     - The ECO copies the fan-in cones of changed registers only. The change ends at SRAM write
+       pins, so the new KEEP level drives nothing, is swept as dead, and the patched layout
+       behaves as release 1.0.
+     - high
+     - Cones are selected by compare point: every register input, clock-gate enable, SRAM input
+       pin and output port whose function differs between the two synthesized netlists.
+     - run eco1 (the compare points taken); sign-off's equiv and rtl checks on the ECO layout;
+       the bench on the ECO netlist
+   * - K-1
+     - The fold must write two different 32-bit sums into one replica 0 word (bins b and b + 4 of
+       the bank), but the released write path drives both halves from the same 32 count nets. One
+       write then gives {5, 5} or {8, 8} where {8, 5} is due.
+     - high
+     - The fold is one 64-bit write of both sums with both masks set, so each of the 64 write
+       data pins of a replica 0 SRAM gets its own select. Those pins are expected compare points,
+       and their hold repair is counted in the ECO's bounds.
+     - bench run test=merge (two bins of one word split across the replicas, kept readout, then a
+       plain readout); run eco1 (data pins taken, hold buffers added)
+   * - K-2
+     - "Some cycles later" is not bounded. A fold gated by the KEEP level three or more edges after
+       the zero write's slot loses the last word, because the level falls at DONE; a fold with a
+       valid of its own that a core reset does not clear lands after the init sweep's zero write.
+     - medium
+     - The fold comes two edges after the word's read, from the registered replica sum, while the
+       level is up (the last beat is taken two edges later at the earliest). Its valid is the sum
+       register's valid, which the core reset clears, ANDed with the level. An RTL assertion
+       holds that a fold never meets a zero write or an update in the pipeline.
+     - bench runs test=readout (BIN_COUNT = 8 with ``m_axis_tready`` high, then a plain readout)
+       and test=reset_core (core resets during a kept readout, then a plain readout of zeros)
+   * - K-3
+     - New cells legalized beside held cells take the padding sites of the pin-dense ones, so
+       "every listed instance padded" fails.
+     - medium
+     - The ECO stage declares the release's padding before it places anything, and the rules
+       script runs on the ECO layout.
+     - rules check of ``make signoff`` on the ECO layout
+   * - K-4
+     - The copy's synthesis gives plain flops, and the scan swap of the release runs before
+       placement, so the new flops would stay out of the chains.
+     - medium
+     - The ECO stage swaps each new flop for its scan twin before placing it and stitches it into
+       the nearest chain of its own clock.
+     - scan shift check and the floorplan and scan check on the ECO netlist and layout
+   * - K-5
+     - New flops left on the clock port's net see the clock about 199 ps early at SS.
+     - medium
+     - Each new flop's clock pin joins the leaf net of the nearest register on the same clock
+       source (port or clock gate) before timing repair.
+     - skew check and sign-off's clock checks on the ECO layout
