@@ -3,12 +3,13 @@ Henan-HIST interface
 
 Henan-HIST counts bin indices into 1,024 histogram bins. Each core clock cycle it can take one
 vector of ``LANES`` lanes (8 in this build), each lane a 10-bit bin index and a 16-bit weight. The
-weight of every active lane is added to the count of its bin. Counts are read out, and cleared as
-they are read, as a 256-bit AXI4-Stream. Software controls the unit through an AHB-Lite register
+weight of every active lane is added to the count of its bin. Counts are read out as a 256-bit
+AXI4-Stream, and either cleared as they are read or, from release 1.1, kept. Software controls the unit through an AHB-Lite register
 slave on the fabric clock.
 
 This document states what is seen at the ports and in the registers. It is the reference for the
-testbench and its model.
+testbench and its model. It describes release 1.1. Release 1.0 differs only in CTRL bit 2 (KEEP),
+as Revisions at the end states.
 
 Ports
 -----
@@ -157,13 +158,20 @@ some traffic it is set only by the READOUT, no later than its DONE. SATURATED is
 count has overflowed. Because of the partial counts, a change of SATURATE or of BIN_COUNT clears
 every bin (see Configuration).
 
+A kept READOUT (CTRL.KEEP) leaves each bin that it sends holding exactly the value sent, saturated
+or wrapped by the rule in use, as one partial count with the other at 0. An overflow that the kept
+READOUT reported is therefore not reported again by a later READOUT, and later additions count on
+from the value sent.
+
 Readout stream
 --------------
 
 A READOUT command sends BIN_COUNT/8 beats. Beat k carries bins 8k to 8k+7, bin 8k+j in
-``m_axis_tdata[32j+31:32j]``, and the last beat has ``m_axis_tlast`` at 1. Every bin that is sent
-is cleared to 0. Bins at or above BIN_COUNT are neither sent nor cleared. Every configuration
-change clears all bins, so they hold 0 anyway.
+``m_axis_tdata[32j+31:32j]``, and the last beat has ``m_axis_tlast`` at 1. A plain READOUT clears
+every bin that it sends to 0. A kept READOUT sends the same beats, sums, ``m_axis_tlast``,
+SATURATED and DONE, and leaves every bin that it sends holding the value sent (see Counts). Bins at
+or above BIN_COUNT are neither sent nor changed. Every configuration change clears all bins, so
+they hold 0 anyway.
 
 The stream follows AXI4-Stream. A beat is transferred on a rising edge of ``clk`` with
 ``m_axis_tvalid`` and ``m_axis_tready`` both 1. Once offered, a beat and its ``m_axis_tlast`` stay
@@ -210,10 +218,10 @@ The slave decodes ``haddr[3:2]``. The upper address bits are left to the interco
      - bins in use; a multiple of 8 from 8 to 1,024
    * - 0x08
      - CTRL
-     - [0] CLEAR, [1] READOUT
+     - [0] CLEAR, [1] READOUT, [2] KEEP
      - W, reads 0
      - 0
-     - write 1 to start a command
+     - write 1 to start a command; KEEP with READOUT keeps the counts
    * - 0x0C
      - STATUS
      - see below
@@ -319,7 +327,13 @@ While a command is outstanding BUSY reads 1. The core stops the intake, waits un
 taken has been counted, and runs the command:
 
 - CLEAR sets all 1,024 bins to 0 (128 cycles).
-- READOUT sends BIN_COUNT/8 beats as described under Readout stream.
+- READOUT sends BIN_COUNT/8 beats as described under Readout stream, and clears the bins sent, or
+  keeps them when KEEP was 1 in the same CTRL write.
+
+KEEP is read only with READOUT. A CTRL write of CLEAR with KEEP runs a CLEAR, and a write of KEEP
+alone starts nothing, as a write of 0 does. The refusal rules above read only CLEAR and READOUT,
+so a write of all three bits is refused as CLEAR with READOUT is. A refused kept READOUT leaves no
+KEEP behind for a later command.
 
 When the command has ended (for READOUT, when its last beat has been taken), DONE is set, and any
 SATURATED or DROPPED events of the command are set no later than DONE. BUSY falls only after DONE
@@ -386,17 +400,46 @@ Requests that meet
      - wait states, then runs after the configuration
    * - command in the first cycles after ``hresetn`` rises
      - wait states, then runs after the reset configuration
-   * - CTRL = 0x3
+   * - CTRL = 0x3 or 0x7
      - refused, REFUSED set
-   * - CTRL = 0x0
+   * - CTRL = 0x0 or 0x4 (KEEP alone)
      - nothing
+   * - CTRL = 0x5 (CLEAR with KEEP)
+     - CLEAR
+   * - CTRL = 0x6 (READOUT with KEEP)
+     - kept READOUT
+   * - kept READOUT under back-pressure
+     - as a plain READOUT; every bin sent is kept, whatever ``m_axis_tready`` does
+   * - kept READOUT right after a configuration write that changes the setting
+     - the configuration's clear of all bins ends first, then the kept READOUT sends zeros and
+       keeps them
+   * - configuration write during a kept READOUT
+     - applied after it; a changed setting then clears every bin, the kept counts included
+   * - vectors after a kept READOUT
+     - added to the kept counts; a plain READOUT then sends the totals and clears them
    * - BIN_COUNT of 0, above 1,024, or not a multiple of 8
      - refused, register unchanged, REFUSED set
    * - W1C write to a sticky bit as its event arrives
      - the bit stays 1
    * - STATUS read as a command ends
      - BUSY at 0 implies that DONE and the command's SATURATED and DROPPED are visible
-   * - core reset during a command
-     - ABORTED set, BUSY cleared, the stream stops at once
+   * - core reset during a command, a kept READOUT included
+     - ABORTED set, BUSY cleared, the stream stops at once, and the clear that follows the reset
+       sets every bin to 0
    * - fabric reset during a command
      - the command completes in the core; BUSY reads 1 until it does
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+   * - 1.0
+     - first release; CTRL bit 2 is ignored, so a write with it set acts as the same write without
+       it (0x6 is a plain READOUT, 0x7 is refused, 0x4 does nothing)
+   * - 1.1
+     - CTRL bit 2 KEEP: a READOUT with KEEP keeps the counts it sends (Counts, Readout stream,
+       Commands); no other register, port or timing changes

@@ -286,3 +286,58 @@ resets. ``vec_ready`` and ``m_axis_tvalid`` at the ports are the units' register
    * - ``q``
      - out
      - ``d`` after two flops; no reset
+
+Release 1.1: kept readout
+-------------------------
+
+Release 1.1 adds the kept readout (CTRL.KEEP) as an ECO. The RTL of release 1.0 stays in ``rtl/``,
+and the patch in ``eco/rtl.patch`` changes the five units below. Replica 1 pipelines and the read
+side of every pipeline are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - port
+     - dir
+     - meaning
+   * - ``hist_regs``
+     - ``send_keep``
+     - out
+     - CTRL bit 2 of the write that launches a command
+   * - ``hist_cdc``
+     - ``send_keep``, ``message_keep``
+     - in, out
+     - one more held field of the message channel, loaded and taken as the others
+   * - ``hist_ctrl``
+     - ``message_keep``
+     - in
+     - captured with a command message as ``command_keep``
+   * - ``hist_ctrl``
+     - ``keep``
+     - out
+     - the KEEP level: loaded from ``command_keep`` on the edge that moves from draining into a
+       READOUT, cleared at the readout's DONE and by the core reset, so it is 0 in every control
+       sweep
+   * - ``hist_readout``
+     - ``keep``
+     - in
+     - the KEEP level
+   * - ``hist_readout``
+     - ``fold_valid``, ``fold_word[6:0]``, ``fold_data[255:0]``
+     - out
+     - the fold of one word: the replica sum register's valid ANDed with ``keep``, a count of the
+       sums registered since ``start`` (sums leave in the order of their reads), and the replica
+       sum register itself
+   * - ``hist_bank_pipe``
+     - ``keep``, ``fold_valid``, ``fold_word[6:0]``, ``fold_data[63:0]``
+     - in
+     - in the replica 0 pipelines only (0 in replica 1): while ``keep`` is 1 the sweep's zero
+       write is skipped, and a fold writes ``fold_data`` (bins b + 4 and b of bank b) into
+       ``fold_word`` with both masks set
+
+A sweep read of word k is at SRAM edge c+2 (Readout FIFO in *Henan-HIST plan*), its replica sum is
+registered at c+3, and replica 0 takes the fold at c+4 through its write port, which a READOUT
+leaves idle because the intake is drained and the zero write is skipped. The last fold therefore
+lands two edges before the last beat can be taken and the level falls. An assertion in
+``hist_bank_pipe`` holds that a fold never meets a zero write or an update.
