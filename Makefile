@@ -37,6 +37,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/stages.mk
 -include flow/route.mk
 -include scripts/checks.mk
+-include eco/eco1.mk
 
 # equivalence of the last netlist with the rtl
 LAST_NETLIST = $(or $(PLACE_NETLIST),$(SYNTH_NETLIST))
@@ -66,7 +67,7 @@ bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff_bench
 
 # every step runs, and the last line counts them
-CI_STEPS = bench checks-cases reset-xcheck place_global check_floorplan equiv early
+CI_STEPS = bench eco1-bench checks-cases reset-xcheck place_global check_floorplan equiv early
 
 ci:
 	@passed=0; failed=0; \
@@ -82,12 +83,17 @@ ci:
 doc/layout.png: $(PNR_DIR)/route.png
 	convert $< -resize 640x -colors 128 $@
 
-# SIGNOFF_ARGS passes --record or --release to the sign-off run
+# SIGNOFF_ARGS passes --record or --release to the sign-off runs. Release 1.0 is built and signed
+# off first, then the ECO on its routed database.
 SIGNOFF_ARGS ?=
 
-signoff: final checks handoff check_floorplan
+signoff:
+	$(MAKE) --no-print-directory signoff-release
+	$(MAKE) --no-print-directory eco1-signoff
+
+signoff-release: final checks handoff check_floorplan
 	scripts/vt_share $(FINAL_DEF)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
-.PHONY: synth equiv early bench ci signoff tools-present FORCE
+.PHONY: synth equiv early bench ci signoff signoff-release tools-present FORCE
 FORCE:

@@ -825,3 +825,100 @@ Figures to be measured
      - clean
      - clean, 471 of 1,414 M7 tracks reserved
      - the rules script on the layout of signoff-3
+
+Release 1.1: kept readout
+-------------------------
+
+Release 1.1 adds one function, the kept readout (CTRL.KEEP in *Henan-HIST interface*), as a
+functional ECO on the routed database of release 1.0. Release 1.0 stays as it is: ``rtl/``,
+``tb/`` and ``design.json`` are those of release 1.0, and ``make`` rebuilds its database exactly.
+The change lives in ``eco/``.
+
+Hardware
+~~~~~~~~
+
+The fabric sends KEEP with the command on the ordered message channel, as one more held field of
+the message. The core's control captures it with the command and raises a KEEP level on the edge
+at which it moves from draining into the READOUT, not when it takes the command, because a
+command can be taken while a configuration clear is still sweeping (E-1). The level is 0 in every
+control sweep (configuration clear, CLEAR and the init sweep after reset) and falls at the
+readout's DONE.
+
+A kept READOUT reads, sums and streams exactly as a plain one. Replica 1 pipelines run it as a
+plain one too (read, write zero). Replica 0 pipelines read at the sweep but skip the zero write
+while the level is up, and take the registered replica sum of the word two edges after its read,
+through their write port, which the drained pipeline leaves idle (K-2). The fold writes both bins
+of the word at once (bins b and b + 4 of bank b), so each of the 64 write data pins of a replica 0
+SRAM gets its own select between the count and the sum (K-1). The word of each fold is counted in
+the readout, since sums leave in the order of their reads. The fold's valid is the replica sum
+register's valid ANDed with the level, so a core reset cancels any fold at once. The read side,
+the readout FIFO, the stream and the CLEAR sweep are unchanged. *Henan-HIST units* lists the new
+ports.
+
+The patch adds 11 registers: the held field in the fabric domain, its copy in the core, the
+command's KEEP, the KEEP level and a 7-bit fold word counter. Synthesis of the patched copy gives
+18,042 cells, 6,314 of them registers (release 1.0: 17,831 and 6,303).
+
+ECO method
+~~~~~~~~~~
+
+``make eco1-synth`` copies ``rtl/`` and ``tb/`` to ``build/eco1/src``, applies ``eco/rtl.patch``
+and ``eco/tb.patch``, and synthesizes the copy with the release's synthesis script.
+``eco/cones.py`` then compares the two synthesized netlists at every compare point: each register
+input, clock-gate enable, SRAM input pin and output port. Synthesis is deterministic but not
+local (one changed line of the readout moved 2,159 of 6,517 register and macro inputs to other
+gates), so the points are compared by function, not by structure: both netlists are simulated
+with the same 4,096 random values on the register outputs, SRAM outputs and input ports, and a
+point whose values differ, or that exists only in the new netlist, is taken (E-3). The cone of
+each point taken is copied from the new netlist into the routed netlist. It ends at register and
+SRAM outputs, ports, and routed nets that carry the same function, so logic that is already there
+is used again. Each point's pin moves to its new cone, and cells left without a load are removed
+until none is. The script then simulates the patched routed netlist against the new netlist at
+every compare point with fresh patterns and stops on any difference. Equality rests on that
+simulation, and sign-off's equivalence checks prove the final netlist against the patched RTL.
+
+The ECO stage (``eco/eco1.tcl``) reads the routed and filled database of release 1.0, takes out
+the fill, applies the netlist patch, swaps each new flop for its scan twin (K-4), places each new
+cell at the mean place of the placed cells that it joins, and joins each new flop's clock pin to
+the leaf net of the nearest register on the same clock source (K-5). New flops are stitched into
+the chain of the nearest flop of their own clock, after it, smaller clock domain first, with no
+chain above an even share, rounded up. The release's padding is declared before the new
+cells are legalized with every start cell held (K-3). The wires of every net whose pins changed
+are removed, and global and detailed routing run incrementally. The release's repair stage then
+repairs setup, hold, slew and load on extracted parasitics, rerouting incrementally with every
+cell that stood before it held, and the finishing stage fills, writes the database, netlist and
+parasitics. GDS, hand-off views and the project's checks follow as for release 1.0, into
+``build/eco1``.
+
+The netlist patch of ``eco/rtl.patch`` takes 555 of 7,901 compare points: the
+11 new registers and 544 input pins of the four replica 0 SRAMs (write enable, address, data and
+mask). It adds 389 cells (378 cone cells and 11 registers), removes 220, and touches 942 nets; its
+cones end at 418 routed nets. The bounds of the ECO's sign-off follow from it before the layout
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - cells added
+     - 1,500
+     - 389 of the patch, up to two hold buffers on each of the 544 new SRAM pin nets (1,088),
+       and a few for setup, slew and load
+   * - cells removed
+     - 250
+     - 220 of the patch, and up to 30 buffers that repair may take out
+   * - cells moved
+     - 0
+     - every start cell is held while new cells are legalized
+   * - nets rerouted
+     - 3,000
+     - 942 touched by the patch, about 40 clock and scan nets, up to 1,100 nets of repair, and
+       about one neighbour for each touched net that the router moves
+   * - setup slack at SS
+     - +70 ps
+     - release 1.0 gave +80.1 ps
+   * - hold slack at FF
+     - +5 ps
+     - release 1.0 gave +8.2 ps
