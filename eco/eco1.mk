@@ -97,14 +97,14 @@ $(ECO1_PNR)/changes.txt: $(ECO1_PNR)/final.odb eco/changes.tcl
 	    || { tail -n 20 $(ECO1_PNR)/changes.log; exit 1; }
 	tail -n 6 $@
 
-# picture with the new cells marked
-$(ECO1_PNR)/eco1.png: $(ECO1_FINAL_DEF) $(ECO1_PNR)/changes.txt eco/image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_KIT) FLOW_DIR=flow RESULTS_DIR=$(ECO1_PNR) IMAGE=$@ \
-	    openroad -no_init -no_splash -threads 4 -exit eco/image.tcl \
-	    > $(ECO1_PNR)/image.log 2>&1 || { tail -n 20 $(ECO1_PNR)/image.log; exit 1; }
+# picture with the new cells marked, drawn from the placement
+$(ECO1_PNR)/eco1.png: $(ECO1_PNR)/final.odb $(ECO1_PNR)/changes.txt eco/image.tcl
+	RESULTS_DIR=$(ECO1_PNR) DRAWING=$(ECO1_PNR)/eco1.mvg $(ROUTER) eco/image.tcl > $(ECO1_PNR)/image.log 2>&1 \
+	    || { tail -n 20 $(ECO1_PNR)/image.log; exit 1; }
+	convert mvg:$(ECO1_PNR)/eco1.mvg $@
 
 doc/eco1.png: $(ECO1_PNR)/eco1.png
-	convert $< -resize 640x -colors 128 $@
+	convert $< -colors 64 $@
 
 eco1-layout: $(ECO1_FINAL_DEF) $(ECO1_FINAL_NETLIST) $(ECO1_FINAL_GDS) $(ECO1_PNR)/changes.txt
 
@@ -187,8 +187,9 @@ $(ECO1_HANDOFF_DIR)/MANIFEST: $(ECO1_HANDOFF) $(ECO1_HANDOFF_CHECKS) $(ECO1_PNR)
 eco1-handoff: $(ECO1_HANDOFF_DIR)/MANIFEST
 
 # the project's own checks on the ECO layout, the patched RTL and the ECO netlist
+# (only the checks' own variables change, so the release's stages keep their inputs)
 ECO1_CHECKS_VARS = CHECKS_DIR=$(ECO1_DIR)/checks ROUTED_DEF=$(ECO1_FINAL_DEF) \
-    STITCHED_NETLIST=$(ECO1_FINAL_NETLIST) RTL="$(ECO1_RTL)"
+    STITCHED_NETLIST=$(ECO1_FINAL_NETLIST) XCHECK_RTL="$(ECO1_RTL)"
 
 eco1-checks: $(ECO1_FINAL_DEF) $(ECO1_FINAL_NETLIST) $(ECO1_SRC)/applied
 	$(MAKE) --no-print-directory $(ECO1_CHECKS_VARS) checks

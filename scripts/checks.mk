@@ -85,8 +85,10 @@ $(CHECKS_DIR)/scan.passed: $(CHECKS_DIR)/scan.sha256 $(SIM_CELLS)
 
 scan-shift: $(CHECKS_DIR)/scan.passed
 
-# four-state reset check on the rtl and on a netlist, the stitched one unless XCHECK_NETLIST names another
-XCHECK_RTL_INPUTS = $(RTL) sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v scripts/reset_xcheck_tb.sv
+# four-state reset check on the rtl (of design.json unless XCHECK_RTL names other files) and on a
+# netlist, the stitched one unless XCHECK_NETLIST names another
+XCHECK_RTL ?= $(RTL)
+XCHECK_RTL_INPUTS = $(XCHECK_RTL) sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v scripts/reset_xcheck_tb.sv
 XCHECK_NETLIST ?= $(STITCHED_NETLIST)
 XCHECK_NETLIST_INPUTS = $(XCHECK_NETLIST) sim/fakeregfile_128x64.v scripts/reset_xcheck_tb.sv scripts/sim_cells.py
 
