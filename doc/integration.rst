@@ -469,3 +469,49 @@ Resets and traffic:
 - ``vec_ready`` stays low from the start of a command or configuration change until it has run,
   and during a READOUT for as long as ``m_axis_tready`` holds the stream. The receiver of the
   stream must therefore never wait on the sender of the vectors, or the two deadlock.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the kept readout: CTRL bit 2, KEEP, written together with READOUT, streams the
+counts as a plain READOUT does and leaves them in the bins instead of clearing them
+(*Henan-HIST interface*, Commands). Software that never sets bit 2 sees no change, and software
+written for release 1.1 must not rely on KEEP with a block of release 1.0, which ignores the bit.
+
+Readout with the counts kept:
+
+#. Write CTRL = 0x6 (READOUT and KEEP). The beats, ``m_axis_tlast``, DONE and SATURATED are those
+   of a plain READOUT.
+#. Read STATUS until BUSY is 0, as for a plain READOUT. Each bin sent now holds the value sent,
+   and vectors taken afterwards add to it. An overflow reported by this READOUT is not reported
+   again by the next one.
+
+The block was changed by an ECO on the routed database of release 1.0, and the ports, their pins,
+the pin order and the outline are unchanged (sign-off's frozen check, run eco1-1). The abstract
+has the same size and pins; only its obstructions follow the new wiring, and every reserved M7
+track is still free. The port budgets and constraints are those of release 1.0. The clock
+insertion delays moved by less than 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 199.9 ps
+     - 149.5 ps
+     - 121.2 ps
+   * - ``hclk``
+     - 64.5 ps
+     - 47.1 ps
+     - 37.5 ps
+
+The scan chains hold 786 or 787 flops each (6,295 in all), so a load takes 787 shift cycles. The
+static IR drop (1.85% on VDD) and the power on the workload (73.7 mW, of which 63.9 mW is the
+SRAMs' estimate) are as before, within 0.2 mW.
+
+``make signoff`` writes the views of release 1.1 into ``build/eco1/handoff/`` with the same files,
+checks and manifest as those of release 1.0 in ``build/handoff/``, which it still writes. The DSP
+core's top should take all views of one release together.

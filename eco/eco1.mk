@@ -178,6 +178,18 @@ $(ECO1_HANDOFF_DIR)/MANIFEST: $(ECO1_HANDOFF) $(ECO1_HANDOFF_CHECKS) $(ECO1_PNR)
 	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null \
 	      || echo ', built with uncommitted changes')"; \
 	  echo; \
+	  printf '%-22s %-44s %s\n' file view 'corner or mode' \
+	    $(TOP).gds 'layout with the cells merged' - \
+	    $(TOP).v 'routed netlist with the scan chains' - \
+	    $(TOP).lef 'abstract: size, pins, obstructions by layer' - \
+	    $(TOP)_SS.lib 'timing model' 'SS, func' \
+	    $(TOP)_FF.lib 'timing model' 'FF, func' \
+	    $(TOP)_SS.spef 'parasitics' 'SS' \
+	    $(TOP)_FF.spef 'parasitics, equal to those of SS' 'FF' \
+	    $(TOP)_func.sdc 'constraints' 'func' \
+	    $(TOP)_shift.sdc 'constraints' 'shift' \
+	    rules.rpt 'manufacturability rules report' -; \
+	  echo; \
 	  tail -q -n 1 $(ECO1_VIEWS_DIR)/abstract.rpt $(ECO1_VIEWS_DIR)/model.rpt $(ECO1_HANDOFF_DIR)/rules.rpt; \
 	  grep -h -A2 '^readback' $(ECO1_VIEWS_DIR)/sdc_func_SS.log $(ECO1_VIEWS_DIR)/sdc_shift_SS.log; \
 	  echo; \
