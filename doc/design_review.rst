@@ -297,8 +297,8 @@ who had no part in it. The same severity scale applies.
      - high
      - The KEEP level rises on the move from draining into the readout and is 0 in every control
        sweep (configuration clear, CLEAR and the init sweep).
-     - bench runs test=bincount and test=reset_fabric (both sequences, then a plain readout of all
-       bins)
+     - bench runs test=bincount (four rounds, then a plain readout of the 256 bins in use) and
+       test=reset_fabric on both seeds (then a plain readout of all 1,024 bins)
    * - E-2
      - Wrap mode, bin 0 at 0xF000_0000 in replica 0 and 0x2000_0000 in replica 1. A readout that
        only skips the clear streams 0x1000_0000 and sets SATURATED. Software clears SATURATED and
@@ -315,8 +315,8 @@ who had no part in it. The same severity scale applies.
      - high
      - Cones are selected by compare point: every register input, clock-gate enable, SRAM input
        pin and output port whose function differs between the two synthesized netlists.
-     - run eco1 (the compare points taken); sign-off's equiv and rtl checks on the ECO layout;
-       the bench on the ECO netlist
+     - run eco1-1 (the compare points taken); sign-off's equiv and rtl checks on the ECO layout;
+       the bench on the ECO netlist (gatesim)
    * - K-1
      - The fold must write two different 32-bit sums into one replica 0 word (bins b and b + 4 of
        the bank), but the released write path drives both halves from the same 32 count nets. One
@@ -325,8 +325,9 @@ who had no part in it. The same severity scale applies.
      - The fold is one 64-bit write of both sums with both masks set, so each of the 64 write
        data pins of a replica 0 SRAM gets its own select. Those pins are expected compare points,
        and their hold repair is counted in the ECO's bounds.
-     - bench run test=merge (two bins of one word split across the replicas, kept readout, then a
-       plain readout); run eco1 (data pins taken, hold buffers added)
+     - bench runs test=bincount, test=readout and test=commands (kept readouts of random counts,
+       so both bins of a word differ, each followed by a plain readout that must repeat them);
+       run eco1-1 (the 256 data pins taken, hold buffers added)
    * - K-2
      - "Some cycles later" is not bounded. A fold gated by the KEEP level three or more edges after
        the zero write's slot loses the last word, because the level falls at DONE; a fold with a
@@ -336,8 +337,10 @@ who had no part in it. The same severity scale applies.
        level is up (the last beat is taken two edges later at the earliest). Its valid is the sum
        register's valid, which the core reset clears, ANDed with the level. An RTL assertion
        holds that a fold never meets a zero write or an update in the pipeline.
-     - bench runs test=readout (BIN_COUNT = 8 with ``m_axis_tready`` high, then a plain readout)
-       and test=reset_core (core resets during a kept readout, then a plain readout of zeros)
+     - every kept readout followed by a plain readout, which shows a lost fold of the last word
+       (test=bincount at 256 and 64 bins, test=readout, test=commands, test=reset_fabric);
+       test=reset_core on both seeds (a core reset in a stalled kept readout, then a plain readout
+       of zeros); the RTL assertion in every run
    * - K-3
      - New cells legalized beside held cells take the padding sites of the pin-dense ones, so
        "every listed instance padded" fails.

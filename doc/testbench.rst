@@ -336,3 +336,73 @@ link-up level is seen low, instead of at once.
 Pulses between ``hclk`` edges are driven only at the offsets and widths given above. The replay
 queue is checked through the intake port only, and the comparison with the allocator's own count
 was made in a scratch run, not in sign-off.
+
+Kept readouts (release 1.1)
+---------------------------
+
+The bench of release 1.1 is the release bench with ``eco/tb.patch`` applied, which ``make
+eco1-copy`` does in ``build/eco1/src``. It was written from *Henan-HIST interface* and the plan of
+the change, without the RTL patch. It keeps the twelve runs and every check of release 1.0, and
+adds the kept readouts to six of them, so the run count and the time stay within sign-off's
+bounds (4.4 s for all twelve in Verilator, against 4.3 s before).
+
+The register model decodes CTRL = 0x6 as a kept READOUT, 0x5 as CLEAR, 0x4 as nothing and 0x7 as
+refused. A kept READOUT leaves each bin sent at the value that it sent, saturated or wrapped, with
+no overflow pending. The model holds each bin's total, not the two replicas, because the interface
+fixes every streamed value and every SATURATED event by the total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - kept readouts added
+     - what they show
+   * - ``test=counts``
+     - E-2 in saturate and then in wrap mode: bin 0 loaded to 0xF000_0000 in one replica (8,192
+       vectors of eight merged lanes) and 0x2000_0000 in the other (2,048 vectors that put lane 0
+       on bin 512), three kept readouts with SATURATED cleared after the first, one more
+       addition that overflows before the third, then two plain readouts
+     - the first kept readout sends 0xFFFF_FFFF or 0x1000_0000 with SATURATED; the second sends
+       the same value without SATURATED, also 150 ns after BUSY falls; the addition sets it once
+       more; the last readout is zero
+   * - ``test=bincount``
+     - E-1: four rounds of counts in all bins, then BIN_COUNT = 256 and CTRL = 0x6 back to back
+       (the command write ends about 123 core cycles before the first beat, inside the clear),
+       then a plain readout; kept readouts at 256 bins between vectors; CONFIG and BIN_COUNT
+       written during a stalled kept readout, first the same setting and then a new one
+     - the kept readout sends zeros, so the clear ran in full; counts are kept plus new; the
+       same setting keeps the counts and a new one clears them after DONE
+   * - ``test=readout``
+     - a kept readout of 1,024 bins with ``m_axis_tready`` at 30% and six stalls, 200 vectors, a
+       kept readout at 50%, 100 vectors and two plain readouts
+     - beats held until taken under back-pressure; kept plus new counts; the last readout zero
+   * - ``test=commands``
+     - CTRL = 0x4 and 0x7 with counts present, a kept readout, 0x4 as a byte write, a plain
+       readout; 0x5 after a kept readout; 0x5 and 0x6 written during a stalled kept readout
+     - 0x4 starts nothing, 0x7 is refused, 0x5 clears, commands during a kept readout are
+       refused, CTRL reads 0, and a plain readout repeats the kept counts
+   * - ``test=reset_core`` (seeds 1 and 2)
+     - a kept readout of 1,024 bins cut by a 0.8 ns ``rst_n`` pulse after a few beats, then a
+       plain readout
+     - ABORTED without DONE, and all bins zero after the init sweep
+   * - ``test=reset_fabric`` (seeds 1 and 3)
+     - E-1 after a fabric reset: counts under a setting other than the reset one, CTRL = 0x6 in
+       the first (seed 1) or second (seed 3) ``hclk`` cycle after ``hresetn`` rises, a plain
+       readout, then 30 vectors, a kept readout and a plain readout
+     - the command waits 16 or 17 wait states behind the reset configuration, sends 128 beats of
+       zeros and runs once; the last plain readout repeats the kept counts
+
+Each kept readout is followed by a plain readout that must repeat its counts, so a fold that
+writes the wrong half of a word (K-1) or misses the last word (K-2) fails there. On the RTL of
+release 1.0 the runs counts, bincount, readout, commands and both reset_fabric runs fail at the
+first bin that a kept readout should have kept (for example ``bin 1 read 0, expected a180`` in
+bincount at 14,360.9 ns). The sequences whose outcome is the same on release 1.0 were seen to
+fail on bad models, each in a scratch copy against the patched RTL: a model that skips the
+configuration clear before a kept readout (every word at 256 bins in bincount, and 128 or 64
+words in reset_fabric), a model that keeps its counts through a core reset, a model that takes
+0x5 as nothing, and a model that leaves SATURATED set after the first kept readout. The
+four-state simulator gives the same verdicts as Verilator on both RTL versions.
+
+The bench does not check wait states on a write of KEEP alone while the channel is held, and has
+no fabric reset during a kept readout; the review found that case to hold.
