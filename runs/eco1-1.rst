@@ -142,5 +142,25 @@ the readout to the four replica 0 SRAMs. The project's scripts passed on the lay
 scan shift through 8 chains of 786 and 787 flops, the four-state reset simulation on the patched
 RTL and the ECO netlist, the floorplan and scan check, and the hand-off checks.
 
-Not run here: the bench, coverage, mutants and gate-level runs with the patched testbench, which
-was not yet written; the release runs of both configurations.
+With the patched bench of commit 1fb3c4a, ``make eco1-signoff`` then ran the whole sign-off of the
+ECO configuration on the same layout in 17 minutes: 29 checks passed, among them the bench (12 of
+12 runs), the gate-level runs on the synthesized and the ECO netlist (24 of 24), coverage (100% of
+617 lines and 249 branches), mutants (27 of 30 and 18 of 20, the same five survivors as release
+1.0, none in the new logic) and the goals (10 of 10). The record check failed, because
+``runs/signoff.csv`` had no row for ``henan_hist_eco1`` yet:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 838 s
+   PASS  goals        10 of 10 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for henan_hist_eco1: run once with --record, and commit it
+   SIGNOFF FAIL henan_hist_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+A second run of the same sign-off with ``--record`` wrote the 16 recorded figures of
+``henan_hist_eco1`` into ``runs/signoff.csv`` and ended with
+``SIGNOFF PASS henan_hist_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record``, every figure equal to the first run.
+
+Sign-off's mutant draw put no mutant in the new logic. Not run here: the release runs of both
+configurations, which run release-1.1 made from a clean checkout.

@@ -222,3 +222,14 @@ cells without taps and fill.
      - 0 (sign-off drc)
      - 6,124 um2, 52%
      - 17,823 synthesized, 21,566 placed
+   * - `eco1-1 <eco1-1.rst>`_
+     - 4634d56 (layout), 1fb3c4a (bench)
+     - release 1.1: ECO on the routed database of release 1.0, GDS, full sign-off of the ECO
+       configuration (all but record pass) and own scripts (pass)
+     - +80.5 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - none (6 edges over the adjusted capacity, with free tracks)
+     - 0 (sign-off drc)
+     - 6,158 um2, 52%
+     - 18,034 synthesized, 21,846 placed

@@ -15,3 +15,19 @@ henan_hist,setup_slack_ns,0.080123
 henan_hist,synth_cells,17823
 henan_hist,timed_endpoints,28052
 henan_hist,wire_length_um,140510
+henan_hist_eco1,bench_cycles,2169
+henan_hist_eco1,bench_increments_per_cycle,8
+henan_hist_eco1,cell_area_um2,3819.93
+henan_hist_eco1,core_area_um2,11776.1
+henan_hist_eco1,die_area_um2,12259.6
+henan_hist_eco1,excepted_endpoints,722
+henan_hist_eco1,exceptions,12
+henan_hist_eco1,hold_slack_ns,0.008165
+henan_hist_eco1,increments_per_ns,7.20072
+henan_hist_eco1,max_delays_ns,11.111
+henan_hist_eco1,period_ns,1.111
+henan_hist_eco1,power_mw,73.6938
+henan_hist_eco1,setup_slack_ns,0.080471
+henan_hist_eco1,synth_cells,18034
+henan_hist_eco1,timed_endpoints,28096
+henan_hist_eco1,wire_length_um,160787
