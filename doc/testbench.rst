@@ -404,5 +404,12 @@ words in reset_fabric), a model that keeps its counts through a core reset, a mo
 0x5 as nothing, and a model that leaves SATURATED set after the first kept readout. The
 four-state simulator gives the same verdicts as Verilator on both RTL versions.
 
+Sign-off's mutant draw on the patched copy puts no mutant in the new lines and leaves the same five
+survivors as on release 1.0 (5, 12, 22, 99 and 109 in that draw, the mutants 5, 12, 23, 99 and 108
+above). Thirteen hand-made faults of the new logic were all caught (run eco1-mutants). One of
+them, the replica 0 zero write left on under KEEP, is caught only by the RTL assertion that a fold
+never meets a zero write: each extra zero write comes two edges before the fold of the same word,
+which overwrites it before any read, so no port shows it.
+
 The bench does not check wait states on a write of KEEP alone while the channel is held, and has
 no fabric reset during a kept readout; the review found that case to hold.

@@ -233,3 +233,14 @@ cells without taps and fill.
      - 0 (sign-off drc)
      - 6,158 um2, 52%
      - 18,034 synthesized, 21,846 placed
+   * - `eco1-mutants <eco1-mutants.rst>`_
+     - 1fb3c4a, scratch copies
+     - 13 hand-made faults of the kept readout in RTL simulation (all caught, one by an assertion
+       only)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
