@@ -57,6 +57,15 @@ The flow's own timing after the ECO's routing showed 256 setup misses, all on th
 of the release's repair stage added 86 hold buffers, 25 fanout and load buffers and resized 54
 cells (37 of the release's ``INVxp33`` to ``INVx1`` SLVT), after which it found no violation.
 
+A first run of the project's checks on the ECO layout failed in an unexpected way. It passed the
+patched RTL to the checks' sub-make as ``RTL``, which also names the input of the release's
+synthesis, so make synthesized release 1.0 again from the patched RTL, rebuilt its layout from
+that netlist, found no compare point and ran the ECO stage with an empty patch. Its figures (a
+core skew of 24.3 ps, 7,261 padded instances) belong to that layout and were discarded. Commit
+b0c8b6a gives the reset check its own variable, ``XCHECK_RTL``; the release layout was rebuilt
+from the release RTL (the same checksum as run release-1), the ECO was run again, and every
+figure in this record comes from that second run.
+
 Sign-off
 --------
 
@@ -134,12 +143,12 @@ removed cells under ``except``.
      - 1.85%
    * - core skew, SS / FF (project's script)
      - 21.3 / 12.4 ps
-     - 24.3 / 17.3 ps
+     - 22.5 / 12.9 ps
 
 The wire length grew by 20,000 um, most of it on M4 to M7, because the 256 replica sums run from
 the readout to the four replica 0 SRAMs. The project's scripts passed on the layout: rules (471 of
-1,414 M7 tracks reserved and unused, no trunk wire off M6 and M7, 7,261 padded instances), skew,
-scan shift through 8 chains of 786 and 787 flops, the four-state reset simulation on the patched
+1,414 M7 tracks reserved and unused, no trunk wire off M6 and M7, 7,233 padded instances), skew
+(508 port registers within 55.5 ps of the mean), scan shift through 8 chains of 786 and 787 flops, the four-state reset simulation on the patched
 RTL and the ECO netlist, the floorplan and scan check, and the hand-off checks.
 
 With the patched bench of commit 1fb3c4a, ``make eco1-signoff`` then ran the whole sign-off of the

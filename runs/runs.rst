@@ -244,3 +244,14 @@ cells without taps and fill.
      - none
      - none
      - none
+   * - `release-1.1 <release-1.1.rst>`_
+     - 6061c79
+     - both releases from a clean checkout, full sign-off of both configurations with
+       ``--record`` (PASS), ``--release`` (PASS) and own scripts (pass)
+     - +80.1 and +80.5 (sign-off)
+     - 0
+     - +8.2 and +8.2 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 6,124 and 6,158 um2, 52%
+     - 17,823 and 18,034 synthesized, 21,566 and 21,846 placed
