@@ -888,7 +888,10 @@ are removed, and global and detailed routing run incrementally. The release's re
 repairs setup, hold, slew and load on extracted parasitics, rerouting incrementally with every
 cell that stood before it held, and the finishing stage fills, writes the database, netlist and
 parasitics. GDS, hand-off views and the project's checks follow as for release 1.0, into
-``build/eco1``.
+``build/eco1``. The stage's log lists the compare points taken and the cells removed, and
+``eco/changes.tcl`` lists every cell added, removed, resized and moved against the start database
+in ``build/eco1/pnr/changes.txt``. Run eco1-1 gives the measured figures against the bounds
+below.
 
 The netlist patch of ``eco/rtl.patch`` takes 555 of 7,901 compare points: the
 11 new registers and 544 input pins of the four replica 0 SRAMs (write enable, address, data and
