@@ -55,5 +55,6 @@ build.
      -
      - 555 of 7,901 taken; patched netlist equal at every point
 
-Not run here: CI, which passed on a clean clone of commit 1fb3c4a and again on the commit that
-records this run, and the read-back of the views in a small top level (``make readback``).
+Not run here: CI, which passed all 8 steps on clean clones of commits 1fb3c4a and fdaa867 (11
+minutes and 57 seconds, the lock checks included), and the read-back of the views in a small top
+level (``make readback``).
