@@ -2,9 +2,23 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL = ci
 
-TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONFIG = signoff/$(TOP).toml
+# a speed grade names its make include in GRADE, which sets the build folder, the design file, the
+# constraints, the flow's settings file and the sign-off configuration ahead of the release's values
+GRADE ?=
+ifneq ($(GRADE),)
+include $(GRADE)
+endif
+BUILD ?= build
+DESIGN ?= design.json
+FUNC_SDC ?= constraints/func.sdc
+FLOW_SETTINGS ?=
+
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+CONFIG ?= signoff/$(TOP).toml
+
+# a grade's constraints read the release's, so both count as inputs
+SDC_INPUTS = $(sort $(FUNC_SDC) constraints/func.sdc)
 
 include tools/tools.mk
 
@@ -17,16 +31,16 @@ define stamp
 endef
 
 # synthesis
-SYNTH_DIR = build/synth
+SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS = design.json $(RTL) constraints/func.sdc /opt/signoff/sdc.tcl tools/synth.tcl
+SYNTH_INPUTS = $(DESIGN) $(RTL) $(SDC_INPUTS) /opt/signoff/sdc.tcl tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH) $(SYNTH_DIR) $(TOP) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_DIR) $(TOP) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h '$(SYNTH_SUMMARY)' $(SYNTH_DIR)/synth.log
 	scripts/vt_share $@ | tee $(SYNTH_DIR)/vt_share.txt
@@ -37,18 +51,21 @@ synth: $(SYNTH_NETLIST)
 -include flow/stages.mk
 -include flow/route.mk
 -include scripts/checks.mk
+ifeq ($(GRADE),)
 -include eco/eco1.mk
+endif
 
-# equivalence of the last netlist with the rtl
+# equivalence of the last netlist with the rtl, or with the reference rtl that a grade names
 LAST_NETLIST = $(or $(PLACE_NETLIST),$(SYNTH_NETLIST))
-EQUIV_DIR = build/eq
-EQUIV_INPUTS = design.json $(RTL) $(LAST_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl
+EQUIV_DIR = $(BUILD)/eq
+EQUIV_RTL ?= $(RTL)
+EQUIV_INPUTS = $(DESIGN) $(EQUIV_RTL) $(LAST_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl
 
 $(EQUIV_DIR)/inputs.sha256: $(EQUIV_INPUTS) FORCE
 	$(call stamp,$(EQUIV_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
-	$(EQUIV) $(TOP) $(LAST_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/run $(RTL) > $(EQUIV_DIR)/equiv.log 2>&1 \
+	$(EQUIV) $(TOP) $(LAST_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/run $(EQUIV_RTL) > $(EQUIV_DIR)/equiv.log 2>&1 \
 	    || { tail -n 20 $(EQUIV_DIR)/equiv.log; exit 1; }
 	grep -h '$(EQUIV_SUMMARY)' $(EQUIV_DIR)/equiv.log
 	cp $< $@
@@ -59,12 +76,14 @@ equiv: $(EQUIV_DIR)/passed
 EARLY_INPUT = $(or $(PLACE_DEF),$(SYNTH_NETLIST))
 
 early: $(EARLY_INPUT)
-	signoff run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff_early
+	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
 
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 
-bench:
-	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff_bench
+BENCH_INPUTS ?=
+
+bench: $(BENCH_INPUTS)
+	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
 # every step runs, and the last line counts them
 CI_STEPS = bench eco1-bench checks-cases reset-xcheck place_global check_floorplan equiv early

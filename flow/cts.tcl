@@ -61,8 +61,8 @@ report_clock_corners "after the tree"
 
 # timing repair at both corners
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -42,8 +42,8 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   set held {}
   set added 0
   set resized 0

@@ -6,7 +6,7 @@ read_constraints
 check_constraints
 source $::env(FLOW_DIR)/padding.tcl
 
-global_placement -timing_driven -density 0.62
+global_placement -timing_driven -density $place_density
 
 # buffers that timing-driven placement keeps need their supplies
 global_connect

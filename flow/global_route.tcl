@@ -22,8 +22,8 @@ report_clock_corners "at global route"
 # repair on the global routes, which are updated for the cells that move
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 60
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $global_route_setup_margin
+repair_timing -hold -hold_margin $global_route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/8_grt_congestion_repaired.rpt
 check_placement -verbose

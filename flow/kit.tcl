@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/settings.tcl
 set platform $::env(PLATFORM_DIR)
 set_thread_count 4
 
@@ -27,4 +28,7 @@ proc prepare_design {} {
 
   # delay cells are left to hold repair, so that setup and fanout repair never buffer with them
   set_dont_use [get_lib_cells */HB*]
+  if {[llength $::repair_dont_use] > 0} {
+    set_dont_use [get_lib_cells $::repair_dont_use]
+  }
 }

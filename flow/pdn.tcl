@@ -33,14 +33,14 @@ set first_centre [expr {$m7_kept + ceil(([lindex $columns 0] - $m7_kept) / $m7_p
 
 # M8 straps run midway between two rails and are narrow enough to pass between the stacks
 set rail_pitch 0.54
-set m8_width 0.12
-set m8_pitch [expr {20 * $rail_pitch}]
+set m8_pitch [expr {$m8_rail_pitches * $rail_pitch}]
 set m8_spacing [expr {$m8_pitch / 2 - $rail_pitch / 2 - $m8_width}]
 set m8_offset [expr {$rail_pitch / 2 + 2 * $rail_pitch + $rail_pitch / 4}]
 
 proc build_grid {strap_centre} {
   upvar #0 strap_pitch strap_pitch strap_width strap_width core_x core_x
   upvar #0 m8_width m8_width m8_pitch m8_pitch m8_spacing m8_spacing m8_offset m8_offset
+  upvar #0 sram_stack_columns sram_stack_columns sram_m8_pitch sram_m8_pitch
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -55,7 +55,15 @@ proc build_grid {strap_centre} {
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -halo {2 2 2 2} -voltage_domains CORE
-  add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1
+  add_pdn_connect -grid sram -layers {M4 M9} -max_columns $sram_stack_columns
+
+  # M8 straps across an SRAM, joined to its M4 supply pins and to the M9 straps above
+  if {$sram_m8_pitch ne ""} {
+    add_pdn_stripe -grid sram -layer M8 -width $m8_width -pitch $sram_m8_pitch \
+      -spacing [expr {$sram_m8_pitch / 2 - $m8_width}] -offset [expr {$sram_m8_pitch / 4}]
+    add_pdn_connect -grid sram -layers {M4 M8} -max_columns $sram_stack_columns
+    add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+  }
   return [expr {[catch {pdngen}] == 0}]
 }
 
@@ -85,20 +93,28 @@ proc stray_landings {} {
   return $stray
 }
 
-# the first strap position, in kept-track periods, whose grid needs no cut or added strap
-set periods [expr {round($strap_pitch / $m7_period)}]
-set built 0
-for {set shift 0} {$shift < $periods && !$built} {incr shift} {
-  set strap_centre [expr {$first_centre + $shift * $m7_period}]
-  if {[build_grid $strap_centre] && [stray_landings] == 0} {
-    set built 1
-  } else {
-    pdngen -ripup
-    pdngen -reset
+# the first strap position, in kept-track periods, whose grid needs no cut or added strap; a
+# speed grade keeps the straps of its release and gives their position
+if {$strap_origin ne ""} {
+  set strap_centre $strap_origin
+  if {![build_grid $strap_centre] || [stray_landings] != 0} {
+    stop "the straps at $strap_origin um need a cut or an added strap"
   }
-}
-if {!$built} {
-  stop "no strap position keeps every M7 landing on a kept track"
+} else {
+  set periods [expr {round($strap_pitch / $m7_period)}]
+  set built 0
+  for {set shift 0} {$shift < $periods && !$built} {incr shift} {
+    set strap_centre [expr {$first_centre + $shift * $m7_period}]
+    if {[build_grid $strap_centre] && [stray_landings] == 0} {
+      set built 1
+    } else {
+      pdngen -ripup
+      pdngen -reset
+    }
+  }
+  if {!$built} {
+    stop "no strap position keeps every M7 landing on a kept track"
+  }
 }
 # the stripe pattern starts with the ground net, so VSS lies on this offset and VDD half a pitch east
 puts [format "VSS straps at %.3f um modulo %.3f um, VDD half a pitch east" $strap_centre $strap_pitch]

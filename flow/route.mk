@@ -1,5 +1,5 @@
-ROUTE_COMMON = flow/corners.tcl flow/clock.tcl flow/checks.tcl flow/settings.tcl flow/padding.tcl \
-    $(SHIFT_SDC)
+ROUTE_COMMON = flow/corners.tcl flow/clock.tcl flow/checks.tcl flow/settings.tcl $(FLOW_SETTINGS) \
+    $(filter-out $(PNR_SDC),$(SDC_INPUTS)) flow/padding.tcl $(SHIFT_SDC)
 
 # the stages after the tree repair and report the shift mode beside the functional one
 SHIFT_SDC = constraints/shift.sdc
@@ -53,10 +53,11 @@ VIEWS_SDC = $(VIEWS_DIR)/model.sdc
 VIEW_ENV = PLATFORM_DIR=$(PNR_KIT) FLOW_DIR=flow RESULTS_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR)
 VIEW_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/corners.tcl flow/checks.tcl
 
-# the models leave out the driving cell of the ports, which would count into every arc
-$(VIEWS_SDC): $(PNR_SDC)
+# the models leave out the driving cell of the ports, which would count into every arc. A grade's
+# constraints read the release's file, which is copied in at that line.
+$(VIEWS_SDC): $(SDC_INPUTS)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	sed -e '/^source constraints\/func.sdc/{r constraints/func.sdc' -e 'd}' $(PNR_SDC) | grep -v '^set_driving_cell' > $@
 
 $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP).lef &: $(VIEW_INPUTS) $(VIEWS_SDC) flow/views.tcl
 	$(VIEW_ENV) SDC_FILES=$(VIEWS_SDC) MODES=func CORNERS=slow $(ROUTER) flow/views.tcl > $(VIEWS_DIR)/slow.log 2>&1 \
@@ -73,7 +74,7 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(PNR_SDC) $(SHIFT_SDC) flow/handoff_s
 	    $(ROUTER) flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
 # the hand-off folder, which stands without the build
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef _SS.lib _FF.lib _func.sdc _shift.sdc)
 HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v _SS.spef _FF.spef) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/rules.rpt
 copy_view = mkdir -p $(@D) && cp $< $@
@@ -91,7 +92,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
 $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/$(TOP)_FF.spef: $(PNR_DIR)/final.spef
 	$(copy_view)
 
-$(HANDOFF_DIR)/rules.rpt: $(or $(CHECKS_DIR),build/checks)/rules.passed
+$(HANDOFF_DIR)/rules.rpt: $(or $(CHECKS_DIR),$(BUILD)/checks)/rules.passed
 	mkdir -p $(@D) && cp $(<D)/rules.rpt $@
 
 # checks of the hand-off: the reserved tracks in the abstract, the arcs of the models, and each

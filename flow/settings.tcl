@@ -12,6 +12,28 @@ set column_step 12.288
 # power grid
 set strap_pitch 6.144
 set strap_width 0.544
+# centre of the first M9 VSS strap in um; left empty, the grid stage searches for it from the first
+# SRAM column
+set strap_origin {}
+set m8_width 0.12
+set m8_rail_pitches 20
+set sram_stack_columns 1
+# pitch of M8 straps across each SRAM in um; left empty, the SRAMs have none
+set sram_m8_pitch {}
+
+# placement
+set place_density 0.62
+
+# threshold voltages: cell patterns that timing repair may not use, besides the delay cells
+set repair_dont_use {}
+
+# timing repair margins in ps
+set tree_setup_margin 10
+set tree_hold_margin 5
+set global_route_setup_margin 60
+set global_route_hold_margin 5
+set eco_setup_margin 0
+set eco_hold_margin 0
 
 # routing
 set signal_layers M2-M7
@@ -19,3 +41,8 @@ set reserved_track_period 3
 
 # scan
 set scan_chains 8
+
+# a speed grade's own values, by stage, in the file that FLOW_SETTINGS names
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

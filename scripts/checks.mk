@@ -1,7 +1,7 @@
 include tools/checks_tools.mk
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
-CHECKS_DIR = build/checks
+CHECKS_DIR = $(BUILD)/checks
 CHECKS_KIT ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_TIMER ?= openroad -no_init -no_splash -threads 4 -exit
 
@@ -11,8 +11,8 @@ SRAM_LEF = $(CHECKS_KIT)/lef/fakeregfile_128x64.lef
 SRAM_LIB = $(CHECKS_KIT)/lib/NLDM/fakeregfile_128x64.lib
 corner_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)) $(SRAM_LIB)
 
-ROUTED_DEF ?= $(or $(FINAL_DEF),build/pnr/final.def)
-STITCHED_NETLIST ?= $(or $(FINAL_NETLIST),build/pnr/final.v)
+ROUTED_DEF ?= $(or $(FINAL_DEF),$(BUILD)/pnr/final.def)
+STITCHED_NETLIST ?= $(or $(FINAL_NETLIST),$(BUILD)/pnr/final.v)
 DENSE_CELLS = $(CHECKS_DIR)/dense_cells.txt
 
 # manufacturability rules on the routed layout
@@ -37,8 +37,8 @@ $(CHECKS_DIR)/rules.passed: $(CHECKS_DIR)/rules.sha256
 check-rules: $(CHECKS_DIR)/rules.passed
 
 # clock skew at the slow and fast corners
-SKEW_CONSTRAINTS ?= constraints/func.sdc
-SKEW_INPUTS = $(ROUTED_DEF) $(SKEW_CONSTRAINTS) scripts/check_skew.tcl
+SKEW_CONSTRAINTS ?= $(FUNC_SDC)
+SKEW_INPUTS = $(ROUTED_DEF) $(SKEW_CONSTRAINTS) $(filter-out $(SKEW_CONSTRAINTS),$(SDC_INPUTS)) scripts/check_skew.tcl
 
 $(CHECKS_DIR)/skew_%.sha256: $(SKEW_INPUTS) FORCE
 	$(call stamp,$(SKEW_INPUTS) $(call corner_libs,$*),$*)
