@@ -3,6 +3,7 @@ block leaves to the routing above it."""
 
 import argparse
 import bisect
+import collections
 import gzip
 import os
 import re
@@ -227,6 +228,156 @@ def read_abstract(path, layer_name):
     return abstract
 
 
+# pins and outline against a reference
+
+class Outline:
+    def __init__(self):
+        self.name = None
+        self.kind = None
+        self.size = None
+        self.origin = (0.0, 0.0)
+        self.pins = {}
+
+
+def read_shape(path, tokens, layer):
+    keyword = tokens[0]
+    if "ITERATE" in tokens:
+        raise InputError(f"{path} repeats a shape with ITERATE, which this check does not read")
+    if layer is None and keyword != "VIA":
+        raise InputError(f"{path} has a {keyword} with no LAYER before it")
+    words = [token for token in tokens[1:] if token not in ("(", ")")]
+    mask = None
+    if words and words[0] == "MASK":
+        mask = int(words[1])
+        words = words[2:]
+    if keyword == "VIA":
+        layer, words = words[-1], words[:-1]
+    numbers = tuple(float(word) for word in words)
+    if keyword == "RECT":
+        if len(numbers) != 4:
+            raise InputError(f"{path} has a RECT with {len(numbers)} numbers")
+        numbers = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+    elif keyword == "POLYGON" and (len(numbers) < 6 or len(numbers) % 2):
+        raise InputError(f"{path} has a POLYGON with {len(numbers)} numbers")
+    elif keyword == "VIA" and len(numbers) != 2:
+        raise InputError(f"{path} has a VIA with {len(numbers)} numbers")
+    return (layer, keyword.lower(), mask, numbers)
+
+
+def read_outline(path):
+    outline = Outline()
+    section = None
+    pin = None
+    port = None
+    layer = None
+    closed = False
+    for tokens in statements(path):
+        keyword = tokens[0]
+        if keyword == "MACRO":
+            if outline.name is not None:
+                raise InputError(f"{path} holds more than one macro")
+            outline.name = tokens[1]
+            section = "macro"
+        elif section == "macro":
+            if keyword == "CLASS":
+                outline.kind = " ".join(tokens[1:])
+            elif keyword == "SIZE":
+                if len(tokens) != 4 or tokens[2] != "BY":
+                    raise InputError(f"{path} has a malformed SIZE")
+                outline.size = (float(tokens[1]), float(tokens[3]))
+            elif keyword == "ORIGIN":
+                outline.origin = (float(tokens[1]), float(tokens[2]))
+            elif keyword == "PIN":
+                pin = tokens[1]
+                if pin in outline.pins:
+                    raise InputError(f"{path} defines pin {pin} twice")
+                outline.pins[pin] = {"direction": None, "use": "SIGNAL", "ports": []}
+                section = "pin"
+            elif keyword == "OBS":
+                section = "obs"
+            elif keyword == "END" and tokens[1:] == [outline.name]:
+                section = None
+                closed = True
+        elif section == "pin":
+            if keyword == "DIRECTION":
+                outline.pins[pin]["direction"] = " ".join(tokens[1:])
+            elif keyword == "USE":
+                outline.pins[pin]["use"] = " ".join(tokens[1:])
+            elif keyword == "PORT":
+                port = []
+                layer = None
+                section = "port"
+            elif keyword == "END" and tokens[1:] == [pin]:
+                section = "macro"
+            elif keyword == "END":
+                raise InputError(f"{path} closes pin {pin} with {' '.join(tokens)}")
+        elif section == "port":
+            if keyword == "LAYER":
+                layer = tokens[1]
+            elif keyword in ("RECT", "POLYGON", "VIA"):
+                port.append(read_shape(path, tokens, layer))
+            elif keyword == "END":
+                outline.pins[pin]["ports"].append(tuple(sorted(port, key=repr)))
+                section = "pin"
+        elif section == "obs" and keyword == "END":
+            section = "macro"
+    if outline.name is None or outline.size is None or not closed:
+        raise InputError(f"{path} has no complete macro with a SIZE")
+    return outline
+
+
+def number(value):
+    text = repr(value)
+    return text[:-2] if text.endswith(".0") else text
+
+
+def show_shape(shape):
+    layer, kind, mask, numbers = shape
+    points = " ".join(f"({number(numbers[index])} {number(numbers[index + 1])})"
+                      for index in range(0, len(numbers), 2))
+    return f"{layer} {kind} {'' if mask is None else f'mask {mask} '}{points}"
+
+
+def compare(outline, reference):
+    differences = []
+    if outline.name != reference.name:
+        differences.append(f"macro {outline.name}, reference {reference.name}")
+    if outline.size != reference.size:
+        differences.append(f"size {number(outline.size[0])} x {number(outline.size[1])} um, reference "
+                           f"{number(reference.size[0])} x {number(reference.size[1])} um")
+    if outline.kind != reference.kind:
+        differences.append(f"class {outline.kind}, reference {reference.kind}")
+    if outline.origin != reference.origin:
+        differences.append(f"origin {number(outline.origin[0])} {number(outline.origin[1])}, reference "
+                           f"{number(reference.origin[0])} {number(reference.origin[1])}")
+    for name in reference.pins:
+        if name not in outline.pins:
+            differences.append(f"pin {name} is missing")
+    for name in outline.pins:
+        if name not in reference.pins:
+            differences.append(f"pin {name} is not in the reference")
+
+    shapes = 0
+    for name, expected in reference.pins.items():
+        pin = outline.pins.get(name)
+        shapes += sum(len(port) for port in expected["ports"])
+        if pin is None:
+            continue
+        for field in ("direction", "use"):
+            if pin[field] != expected[field]:
+                differences.append(f"pin {name}: {field} {pin[field]}, reference {expected[field]}")
+        found = collections.Counter(shape for port in pin["ports"] for shape in port)
+        wanted = collections.Counter(shape for port in expected["ports"] for shape in port)
+        for shape in sorted(wanted - found, key=repr):
+            differences.append(f"pin {name}: {show_shape(shape)} is missing")
+        for shape in sorted(found - wanted, key=repr):
+            differences.append(f"pin {name}: {show_shape(shape)} is not in the reference")
+        if found == wanted and sorted(pin["ports"], key=repr) != sorted(expected["ports"], key=repr):
+            differences.append(f"pin {name}: the shapes are grouped into ports differently")
+    summary = f"{len(reference.pins)} pins, {shapes} shapes compared"
+    return differences, summary
+
+
 def um(value, units):
     return f"{value / units:.3f}"
 
@@ -293,6 +444,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="layout whose track grid the block keeps")
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--layer", default="M7", help="layer with reserved tracks")
+    parser.add_argument("--reference", help="abstract of the release whose pins and size this one must keep")
     parser.add_argument("--report", help="report file")
     parser.add_argument("--show", type=int, default=10, help="offenders printed")
     args = parser.parse_args()
@@ -302,7 +454,9 @@ def main():
         layout = read_tracks(args.def_file, layer)
         abstract = read_abstract(args.lef, args.layer)
         count, summary, lines, notes = check(layer, layout, abstract, args.show)
-    except (InputError, ValueError, IndexError, KeyError) as error:
+        if args.reference:
+            differences, compared = compare(read_outline(args.lef), read_outline(args.reference))
+    except (InputError, OSError, ValueError, IndexError, KeyError) as error:
         kind = "input" if isinstance(error, InputError) else type(error).__name__
         text = f"check_abstract: cannot check: {kind}: {error}"
         print(text)
@@ -314,6 +468,14 @@ def main():
     out = [f"reserved_tracks: {'pass' if count == 0 else 'FAIL'} {count} violations; {summary}"]
     out.extend(f"  {line}" for line in lines)
     out.extend(f"  note: {note}" for note in notes)
+    if args.reference:
+        out.append(f"reference: {'pass' if not differences else 'FAIL'} {len(differences)} differences; "
+                   f"{compared} against {args.reference}")
+        out.extend(f"  {line}" for line in differences[:args.show])
+        if len(differences) > args.show:
+            out.append(f"  {len(differences) - args.show} more differences")
+        out.append("  note: obstructions are not compared, since a new placement changes them")
+        count += len(differences)
     out.append(f"abstract {args.lef}, layout {args.def_file}")
     out.append("ABSTRACT PASS" if count == 0 else "ABSTRACT FAIL")
     print("\n".join(out))

@@ -150,6 +150,18 @@ checks-cases: $(SIM_CELLS)
 	    --lef tests/cases/abstract/blocked.lef --report $(CASES_DIR)/abstract_blocked.rpt; test $$? -eq 1
 	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
 	    --lef tests/cases/abstract/crowded.lef --report $(CASES_DIR)/abstract_crowded.rpt; test $$? -eq 1
+	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
+	    --lef tests/cases/abstract/clean.lef --reference tests/cases/abstract/reference.lef \
+	    --report $(CASES_DIR)/abstract_reference.rpt
+	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
+	    --lef tests/cases/abstract/moved_pin.lef --reference tests/cases/abstract/reference.lef \
+	    --report $(CASES_DIR)/abstract_moved_pin.rpt; test $$? -eq 1
+	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
+	    --lef tests/cases/abstract/moved_strap.lef --reference tests/cases/abstract/reference.lef \
+	    --report $(CASES_DIR)/abstract_moved_strap.rpt; test $$? -eq 1
+	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
+	    --lef tests/cases/abstract/clean.lef --reference tests/cases/abstract/broken.lef \
+	    --report $(CASES_DIR)/abstract_broken.rpt; test $$? -eq 2 && grep -q '^ABSTRACT ERROR' $(CASES_DIR)/abstract_broken.rpt
 	$(PYTHON) scripts/check_model.py --liberty tests/cases/model/clean.lib --netlist tests/cases/model/case.v \
 	    --top model_case $(addprefix --lef ,$(CELL_LEFS)) --report $(CASES_DIR)/model_clean.rpt
 	$(PYTHON) scripts/check_model.py --liberty tests/cases/model/missing_arc.lib --netlist tests/cases/model/case.v \
