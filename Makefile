@@ -34,13 +34,14 @@ endef
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS = $(DESIGN) $(RTL) $(SDC_INPUTS) /opt/signoff/sdc.tcl tools/synth.tcl
+SYNTH_ENV ?=
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH) $(SYNTH_DIR) $(TOP) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_ENV) $(SYNTH) $(SYNTH_DIR) $(TOP) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h '$(SYNTH_SUMMARY)' $(SYNTH_DIR)/synth.log
 	scripts/vt_share $@ | tee $(SYNTH_DIR)/vt_share.txt
@@ -56,7 +57,7 @@ ifeq ($(GRADE),)
 endif
 
 # equivalence of the last netlist with the rtl, or with the reference rtl that a grade names
-LAST_NETLIST = $(or $(PLACE_NETLIST),$(SYNTH_NETLIST))
+LAST_NETLIST ?= $(or $(PLACE_NETLIST),$(SYNTH_NETLIST))
 EQUIV_DIR = $(BUILD)/eq
 EQUIV_RTL ?= $(RTL)
 EQUIV_INPUTS = $(DESIGN) $(EQUIV_RTL) $(LAST_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl
@@ -86,7 +87,8 @@ bench: $(BENCH_INPUTS)
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
 # every step runs, and the last line counts them
-CI_STEPS = bench eco1-bench checks-cases reset-xcheck place_global check_floorplan equiv early
+CI_STEPS = bench eco1-bench checks-cases reset-xcheck place_global check_floorplan equiv early \
+    grade-bench grade-reset-xcheck grade-place_global grade-check_floorplan grade-equiv grade-early
 
 ci:
 	@passed=0; failed=0; \
@@ -103,16 +105,27 @@ doc/layout.png: $(PNR_DIR)/route.png
 	convert $< -resize 640x -colors 128 $@
 
 # SIGNOFF_ARGS passes --record or --release to the sign-off runs. Release 1.0 is built and signed
-# off first, then the ECO on its routed database.
+# off first, then the ECO on its routed database, then the 1 GHz grade, which starts from the ECO's
+# layout and abstract.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory signoff-release
 	$(MAKE) --no-print-directory eco1-signoff
+	$(MAKE) --no-print-directory grade-signoff
 
 signoff-release: final checks handoff check_floorplan
 	scripts/vt_share $(FINAL_DEF)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
-.PHONY: synth equiv early bench ci signoff signoff-release tools-present FORCE
+# the 1 GHz speed grade, built by the same rules in a folder of its own
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=grade/grade.mk
+
+grade-signoff:
+	$(GRADE_MAKE) signoff-grade
+
+grade-%:
+	$(GRADE_MAKE) $*
+
+.PHONY: synth equiv early bench ci signoff signoff-release grade-signoff tools-present FORCE
 FORCE:

@@ -1,0 +1,99 @@
+# the 1 GHz speed grade of release 1.1: the release's patched copy with the grade's own patch, built
+# by the release's flow and settings in a folder of its own
+BUILD = build/1ghz
+DESIGN = grade/design.json
+FUNC_SDC = grade/func.sdc
+FLOW_SETTINGS = grade/settings.tcl
+CONFIG = signoff/henan_hist_1ghz.toml
+
+# synthesis reads constraints only below the project root that it is given, and the grade's
+# constraints read the release's file there
+SYNTH_ENV = DESIGN_HOME=$(CURDIR)
+
+release_files = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+GRADE_BASE := $(call release_files,d["files"] + d["bench"]["files"])
+GRADE_PATCHES = eco/rtl.patch eco/tb.patch grade/rtl.patch
+GRADE_SRC = $(BUILD)/src
+GRADE_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+# release 1.1's patched copy, the reference of the equivalence check
+REFERENCE_SRC = $(BUILD)/reference
+REFERENCE_PATCHES = eco/rtl.patch eco/tb.patch
+EQUIV_RTL := $(addprefix $(REFERENCE_SRC)/,$(call release_files,d["files"]))
+LAST_NETLIST = $(SYNTH_NETLIST)
+
+# $(1) folder, $(2) patches
+define patched_copy
+$(1)/inputs.sha256: $(GRADE_BASE) $(2) FORCE
+	$$(call stamp,$(GRADE_BASE) $(2),)
+
+$(1)/applied: $(1)/inputs.sha256
+	rm -rf $(1)/rtl $(1)/tb
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(2); do patch -s -p1 -d $(1) < $$$$patch || exit 1; done
+	cp $$< $$@
+endef
+
+$(eval $(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES)))
+$(eval $(call patched_copy,$(REFERENCE_SRC),$(REFERENCE_PATCHES)))
+$(GRADE_SOURCES): $(GRADE_SRC)/applied
+$(EQUIV_RTL): $(REFERENCE_SRC)/applied
+
+BENCH_INPUTS = $(GRADE_SRC)/applied
+
+# the routed netlist against release 1.1's rtl as well
+ROUTED_EQUIV_DIR = $(BUILD)/eq_routed
+ROUTED_EQUIV_INPUTS = $(DESIGN) $(EQUIV_RTL) $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl
+
+$(ROUTED_EQUIV_DIR)/inputs.sha256: $(ROUTED_EQUIV_INPUTS) FORCE
+	$(call stamp,$(ROUTED_EQUIV_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(ROUTED_EQUIV_DIR)/passed: $(ROUTED_EQUIV_DIR)/inputs.sha256
+	$(EQUIV) $(TOP) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(ROUTED_EQUIV_DIR)/run $(EQUIV_RTL) \
+	    > $(ROUTED_EQUIV_DIR)/equiv.log 2>&1 || { tail -n 20 $(ROUTED_EQUIV_DIR)/equiv.log; exit 1; }
+	grep -h '$(EQUIV_SUMMARY)' $(ROUTED_EQUIV_DIR)/equiv.log
+	cp $< $@
+
+equiv-routed: $(ROUTED_EQUIV_DIR)/passed
+
+# the abstract against release 1.1's: size, pins and the M9 supply shapes
+RELEASE_LEF = build/eco1/handoff/$(TOP).lef
+
+$(VIEWS_DIR)/abstract_reference.passed: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DEF) $(RELEASE_LEF) scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def $(FINAL_DEF) --lef $< \
+	    --reference $(RELEASE_LEF) --report $(VIEWS_DIR)/abstract_reference.rpt
+	touch $@
+
+abstract-reference: $(VIEWS_DIR)/abstract_reference.passed
+
+# release 1.1 is built and signed off before the grade, which starts from its layout and abstract
+signoff-grade: final checks handoff check_floorplan equiv equiv-routed abstract-reference
+	scripts/vt_share $(FINAL_DEF)
+	signoff run $(CONFIG) $(SIGNOFF_ARGS)
+
+.PHONY: equiv-routed abstract-reference signoff-grade
+
+# release 1.1's routed layout timed with the grade's constraints, its failing endpoints grouped by
+# pipeline stage. The sign-off run extracts the parasitics and is expected to fail on slack.
+BASELINE_DIR = $(BUILD)/baseline
+BASELINE_VIEWS = func/SS func/FF shift/SS shift/FF
+
+baseline: build/eco1/pnr/final.def scripts/timing_groups.tcl scripts/timing_groups.py
+	@mkdir -p $(BASELINE_DIR)
+	signoff run $(CONFIG) -D pnr=build/eco1/pnr --only parasitics,slack --out $(BASELINE_DIR)/signoff \
+	    > $(BASELINE_DIR)/signoff.log 2>&1 || true
+	grep -h 'slack\|SIGNOFF' $(BASELINE_DIR)/signoff.log
+	test -f $(BASELINE_DIR)/signoff/parasitics/SS.spef && test -f $(BASELINE_DIR)/signoff/parasitics/FF.spef
+	for view in $(BASELINE_VIEWS); do \
+	  mode=$${view%/*}; corner=$${view#*/}; mkdir -p $(BASELINE_DIR)/$$view; \
+	  if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(SHIFT_SDC); fi; \
+	  GROUPS_DEF=build/eco1/pnr/final.def GROUPS_SPEF=$(BASELINE_DIR)/signoff/parasitics/$$corner.spef \
+	      GROUPS_SDC=$$sdc GROUPS_CORNER=$$corner GROUPS_MODE=$$mode GROUPS_OUT=$(BASELINE_DIR)/$$view \
+	      $(ROUTER) scripts/timing_groups.tcl > $(BASELINE_DIR)/$$view/timing_groups.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/timing_groups.py $(foreach view,$(BASELINE_VIEWS),$(addprefix $(BASELINE_DIR)/$(view)/,setup.txt hold.txt)) \
+	    --output $(BASELINE_DIR)/groups.rst
+	cat $(BASELINE_DIR)/groups.rst
+
+.PHONY: baseline
