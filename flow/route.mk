@@ -75,6 +75,7 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(PNR_SDC) $(SHIFT_SDC) flow/handoff_s
 
 # the hand-off folder, which stands without the build
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_TITLE ?= henan_hist hand-off views
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef _SS.lib _FF.lib _func.sdc _shift.sdc)
 HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v _SS.spef _FF.spef) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/rules.rpt
 copy_view = mkdir -p $(@D) && cp $< $@
@@ -126,7 +127,7 @@ HANDOFF_CHECKS = $(addprefix $(VIEWS_DIR)/,abstract.passed model.passed sdc_func
 
 # list of the files, with the commit they were built from
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF) $(HANDOFF_CHECKS)
-	{ echo "henan_hist hand-off views"; \
+	{ echo "$(HANDOFF_TITLE)"; \
 	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null \
 	      || echo ', built with uncommitted changes')"; \
 	  echo; \

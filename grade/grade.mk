@@ -41,6 +41,7 @@ $(GRADE_SOURCES): $(GRADE_SRC)/applied
 $(EQUIV_RTL): $(REFERENCE_SRC)/applied
 
 BENCH_INPUTS = $(GRADE_SRC)/applied
+HANDOFF_TITLE = henan_hist hand-off views, release 1.2 (1 GHz speed grade)
 
 # the routed netlist against release 1.1's rtl as well
 ROUTED_EQUIV_DIR = $(BUILD)/eq_routed
