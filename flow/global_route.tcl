@@ -12,8 +12,9 @@ source $::env(FLOW_DIR)/padding.tcl
 # signals take M2 to M7 on the floorplan's track grid, which already leaves one M7 track in three
 # out. Tree nets that reach no register or macro pin, the trunk, keep to M6 and M7.
 set_routing_layers -signal $signal_layers -clock M6-M7
-set_global_routing_layer_adjustment M2-M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.3
+foreach {layers adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $::env(RESULTS_DIR)/8_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

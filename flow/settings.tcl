@@ -37,6 +37,8 @@ set eco_hold_margin 0
 
 # routing
 set signal_layers M2-M7
+# share of each layer's tracks that global routing leaves to the detailed router
+set global_route_adjustments {M2-M3 0.5 M4-M7 0.3}
 set reserved_track_period 3
 
 # scan
