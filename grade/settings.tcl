@@ -4,3 +4,7 @@ set strap_origin 8.912
 # two via columns in each stack from the SRAM supply pins to the M9 straps, for the SRAMs' current
 # at 1 GHz
 set sram_stack_columns 2
+
+# routing
+# M6 is the only horizontal signal layer over the SRAMs, where the supply stacks also take tracks
+set global_route_adjustments {M2-M3 0.5 M4-M5 0.3 M6 0.1 M7 0.3}
