@@ -42,17 +42,27 @@ proc resolve_arrival {clock} {
   return $words
 }
 
+# the port budget helper is answered here; a grade's constraints read the release's file, which
+# runs in the same interpreter
 set helper /opt/signoff/sdc.tcl
-proc skip_helper {file} {
-  if {$file ne $::helper} {
+proc read_source {file} {
+  if {$file eq $::helper} {
+    return
+  }
+  if {$file ni $::project_constraints} {
     stop "the constraints read $file"
   }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  $::constraints eval $text
 }
+set project_constraints {constraints/func.sdc constraints/shift.sdc}
 
 set mode [lindex $modes 0]
 set constraints [interp create]
 interp alias $constraints unknown {} write_command
-interp alias $constraints source {} skip_helper
+interp alias $constraints source {} read_source
 interp alias $constraints at_mean_arrival {} resolve_arrival
 foreach file [dict get $mode_constraints $mode] {
   set handle [open $file]
