@@ -40,7 +40,7 @@ set m8_offset [expr {$rail_pitch / 2 + 2 * $rail_pitch + $rail_pitch / 4}]
 proc build_grid {strap_centre} {
   upvar #0 strap_pitch strap_pitch strap_width strap_width core_x core_x
   upvar #0 m8_width m8_width m8_pitch m8_pitch m8_spacing m8_spacing m8_offset m8_offset
-  upvar #0 sram_stack_columns sram_stack_columns sram_m8_pitch sram_m8_pitch
+  upvar #0 sram_stack_columns sram_stack_columns sram_m5_width sram_m5_width columns columns
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -57,13 +57,17 @@ proc build_grid {strap_centre} {
   define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -halo {2 2 2 2} -voltage_domains CORE
   add_pdn_connect -grid sram -layers {M4 M9} -max_columns $sram_stack_columns
 
-  # M8 straps across an SRAM, joined to its M4 supply pins and to the M9 straps above
-  if {$sram_m8_pitch ne ""} {
-    add_pdn_stripe -grid sram -layer M8 -width $m8_width -pitch $sram_m8_pitch \
-      -spacing [expr {$sram_m8_pitch / 2 - $m8_width}] -offset [expr {$sram_m8_pitch / 4}]
-    add_pdn_connect -grid sram -layers {M4 M8} -max_columns $sram_stack_columns
-    add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+  # M5 straps under the M9 straps over an SRAM, joined to its M4 supply pins at each crossing and
+  # to the M9 strap along their length. A macro grid's offset counts from the SRAM's edge, and
+  # every column stands whole strap pitches from the first.
+  if {$sram_m5_width ne ""} {
+    add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -pitch $strap_pitch \
+      -spacing [expr {$strap_pitch / 2 - $sram_m5_width}] \
+      -offset [expr {fmod($strap_centre - [lindex $columns 0], $strap_pitch)}]
+    add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M5 M9} -max_columns 1
   }
+
   return [expr {[catch {pdngen}] == 0}]
 }
 
