@@ -1,9 +1,8 @@
 # power grid
 # the M9 straps of release 1.1, which are the block's supply pins
 set strap_origin 8.912
-# two via columns in each stack from the SRAM supply pins to the M9 straps, for the SRAMs' current
-# at 1 GHz
-set sram_stack_columns 2
+# M5 straps under the M9 straps over each SRAM, for the SRAMs' current at 1 GHz
+set sram_m5_width 0.312
 
 # routing
 # M6 is the only horizontal signal layer over the SRAMs, where the supply stacks also take tracks
