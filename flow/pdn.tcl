@@ -57,13 +57,13 @@ proc build_grid {strap_centre} {
   define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -halo {2 2 2 2} -voltage_domains CORE
   add_pdn_connect -grid sram -layers {M4 M9} -max_columns $sram_stack_columns
 
-  # M5 straps under the M9 straps over an SRAM, joined to its M4 supply pins at each crossing and
-  # to the M9 strap along their length. A macro grid's offset counts from the SRAM's edge, and
-  # every column stands whole strap pitches from the first.
+  # M5 straps under the VDD straps over an SRAM, joined to its M4 supply pins at each crossing and
+  # to the M9 strap along their length. One VDD strap crosses each SRAM and two VSS straps, so VDD
+  # binds. A macro grid's offset counts from the SRAM's edge, and every column stands whole strap
+  # pitches from the first.
   if {$sram_m5_width ne ""} {
-    add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -pitch $strap_pitch \
-      -spacing [expr {$strap_pitch / 2 - $sram_m5_width}] \
-      -offset [expr {fmod($strap_centre - [lindex $columns 0], $strap_pitch)}]
+    add_pdn_stripe -grid sram -layer M5 -nets VDD -width $sram_m5_width -pitch $strap_pitch \
+      -offset [expr {fmod($strap_centre + $strap_pitch / 2 - [lindex $columns 0], $strap_pitch)}]
     add_pdn_connect -grid sram -layers {M4 M5}
     add_pdn_connect -grid sram -layers {M5 M9} -max_columns 1
   }

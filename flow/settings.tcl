@@ -18,7 +18,7 @@ set strap_origin {}
 set m8_width 0.12
 set m8_rail_pitches 20
 set sram_stack_columns 1
-# width of M5 straps under the M9 straps over each SRAM in um; left empty, the SRAMs have none
+# width of M5 straps under the VDD straps over each SRAM in um; left empty, the SRAMs have none
 set sram_m5_width {}
 
 # placement
