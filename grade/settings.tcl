@@ -1,7 +1,7 @@
 # power grid
 # the M9 straps of release 1.1, which are the block's supply pins
 set strap_origin 8.912
-# M5 straps under the M9 straps over each SRAM, for the SRAMs' current at 1 GHz
+# M5 straps under the VDD straps over each SRAM, for the SRAMs' current at 1 GHz
 set sram_m5_width 0.312
 
 # routing
