@@ -9,6 +9,7 @@ EQUIV_SUMMARY = Verdict
 ROUTER_VERSION := $(shell laypnr -version 2>/dev/null)
 ROUTER = laypnr -no_splash -threads 4 -exit
 ROUTER_SUMMARY = Violations left\|violations = 0\|Overflow:
+IR_SUMMARY = Percentage drop
 
 SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
 SIMULATOR = poppy
