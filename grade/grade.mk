@@ -98,3 +98,19 @@ baseline: build/eco1/pnr/final.def scripts/timing_groups.tcl scripts/timing_grou
 	cat $(BASELINE_DIR)/groups.rst
 
 .PHONY: baseline
+
+# the grid estimate of the plan, on the grade's grid stage: each SRAM at its Liberty power at 1 GHz
+# (release 1.1's sign-off figure of 7.98 mW less its 3 mW, scaled by 1.111) plus 3.333 mW
+IR_ESTIMATE_MW = 8.87
+
+ir-estimate: $(PNR_DIR)/2_pdn.odb flow/ir_estimate.tcl
+	PLATFORM_DIR=$(PNR_KIT) FLOW_DIR=flow IR_DB=$< IR_SRAM_MW=$(IR_ESTIMATE_MW) IR_REPORT=$(PNR_DIR)/ir_estimate \
+	    $(ROUTER) flow/ir_estimate.tcl > $(PNR_DIR)/ir_estimate.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/ir_estimate.log; exit 1; }
+	grep -h '$(IR_SUMMARY)' $(PNR_DIR)/ir_estimate.log
+
+.PHONY: ir-estimate
+
+# the committed picture of the grade's routed layout
+doc/layout_1ghz.png: $(PNR_DIR)/route.png
+	convert $< -resize 640x -colors 128 $@
