@@ -156,25 +156,53 @@ check_macros
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins: vector intake west, readout east beside the stripe of its bank, the rest south
-set die_x [expr {double([$die xMax]) / $dbu}]
-set_io_pin_constraint -region left:* -pin_names [get_ports vec_*]
-for {set bank 0} {$bank < 4} {incr bank} {
-  set bits {}
-  foreach lane [list $bank [expr {$bank + 4}]] {
-    for {set bit 0} {$bit < 32} {incr bit} {
-      lappend bits [get_ports "m_axis_tdata\[[expr {32 * $lane + $bit}]\]"]
+# pins: vector intake west, readout east beside the stripe of its bank, the rest south. A drop-in
+# takes the pin shapes of the release that it replaces from a table instead.
+if {$pin_table eq ""} {
+  set die_x [expr {double([$die xMax]) / $dbu}]
+  set_io_pin_constraint -region left:* -pin_names [get_ports vec_*]
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set bits {}
+    foreach lane [list $bank [expr {$bank + 4}]] {
+      for {set bit 0} {$bit < 32} {incr bit} {
+        lappend bits [get_ports "m_axis_tdata\[[expr {32 * $lane + $bit}]\]"]
+      }
+    }
+    set low [expr {$margin + $bank * $stripe_height}]
+    set_io_pin_constraint -region right:$low-[expr {$low + $stripe_height}] -pin_names $bits
+  }
+  set_io_pin_constraint -region right:* -pin_names [get_ports {m_axis_tvalid m_axis_tready m_axis_tlast}]
+  set middle [expr {$die_x / 2}]
+  set_io_pin_constraint -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}] -pin_names [get_ports {clk rst_n}]
+  set_io_pin_constraint -region bottom:0-[expr {$middle - 2}] -pin_names [get_ports {h* }]
+  set_io_pin_constraint -region bottom:[expr {$middle + 2}]-$die_x -pin_names [get_ports {scan_* test_mode}]
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+} else {
+  set tech [ord::get_db_tech]
+  set handle [open $pin_table]
+  set placed 0
+  foreach line [split [read $handle] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer x1 y1 x2 y2
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [llength [$port getBPins]] > 0} {
+      stop "$pin_table: pin $name is unknown or placed twice"
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+    $pin setPlacementStatus PLACED
+    incr placed
+  }
+  close $handle
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND} && [llength [$port getBPins]] == 0} {
+      stop "$pin_table: no shape for pin [$port getName]"
     }
   }
-  set low [expr {$margin + $bank * $stripe_height}]
-  set_io_pin_constraint -region right:$low-[expr {$low + $stripe_height}] -pin_names $bits
+  puts "$placed pins placed from $pin_table"
 }
-set_io_pin_constraint -region right:* -pin_names [get_ports {m_axis_tvalid m_axis_tready m_axis_tlast}]
-set middle [expr {$die_x / 2}]
-set_io_pin_constraint -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}] -pin_names [get_ports {clk rst_n}]
-set_io_pin_constraint -region bottom:0-[expr {$middle - 2}] -pin_names [get_ports {h* }]
-set_io_pin_constraint -region bottom:[expr {$middle + 2}]-$die_x -pin_names [get_ports {scan_* test_mode}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
 
 # start utilization
 set tap_count 0

@@ -8,6 +8,8 @@ set macro_halo 2.0
 set stripe_gap 6.0
 set tap_distance 20
 set column_step 12.288
+# table of pin shapes to place instead of the pin placer's; left empty, the placer places them
+set pin_table {}
 
 # power grid
 set strap_pitch 6.144

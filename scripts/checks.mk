@@ -166,6 +166,8 @@ checks-cases: $(SIM_CELLS)
 	    --top model_case $(addprefix --lef ,$(CELL_LEFS)) --report $(CASES_DIR)/model_clean.rpt
 	$(PYTHON) scripts/check_model.py --liberty tests/cases/model/missing_arc.lib --netlist tests/cases/model/case.v \
 	    --top model_case $(addprefix --lef ,$(CELL_LEFS)) --report $(CASES_DIR)/model_missing_arc.rpt; test $$? -eq 1
+	$(PYTHON) scripts/pin_table.py --def tests/cases/pins/rotated.def --source case --output $(CASES_DIR)/pins.txt; \
+	    test $$? -eq 2
 	$(PYTHON) eco/cones.py --old tests/cases/eco/old.v --new tests/cases/eco/new.v --routed tests/cases/eco/routed.v \
 	    --liberty-dir $(CHECKS_KIT)/lib/NLDM --tcl $(CASES_DIR)/eco_patch.tcl --report $(CASES_DIR)/eco.rpt --verify
 	$(PYTHON) eco/cones.py --old tests/cases/eco/old.v --new tests/cases/eco/new.v \
