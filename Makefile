@@ -118,6 +118,10 @@ signoff-release: final checks handoff check_floorplan
 	scripts/vt_share $(FINAL_DEF)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
+ifneq ($(GRADE),)
+include $(GRADE_RULES)
+endif
+
 # the 1 GHz speed grade, built by the same rules in a folder of its own
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=grade/grade.mk
 

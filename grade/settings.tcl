@@ -1,3 +1,7 @@
+# floorplan
+# the pin shapes of release 1.1, which the DSP core's top expects
+set pin_table grade/pins.txt
+
 # power grid
 # the M9 straps of release 1.1, which are the block's supply pins
 set strap_origin 8.912
