@@ -86,12 +86,24 @@ BENCH_INPUTS ?=
 bench: $(BENCH_INPUTS)
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
-# every step runs, and the last line counts them
-CI_STEPS = bench eco1-bench checks-cases reset-xcheck place_global check_floorplan equiv early \
-    grade-bench grade-reset-xcheck grade-place_global grade-check_floorplan grade-equiv grade-early
+# every step runs, and the last line counts them. The benches of the three releases run side by
+# side, each on its own copy and output folder, and their logs follow in turn.
+CI_BENCHES = bench eco1-bench grade-bench
+CI_STEPS = checks-cases reset-xcheck place_global check_floorplan equiv early \
+    grade-reset-xcheck grade-place_global grade-check_floorplan grade-equiv grade-early
 
 ci:
+	@mkdir -p $(BUILD)/ci
 	@passed=0; failed=0; \
+	for step in $(CI_BENCHES); do \
+	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; } & \
+	done; \
+	wait; \
+	for step in $(CI_BENCHES); do \
+	  echo "== $$step"; cat $(BUILD)/ci/$$step.log; \
+	  if [ "$$(cat $(BUILD)/ci/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
