@@ -41,6 +41,7 @@ proc build_grid {strap_centre} {
   upvar #0 strap_pitch strap_pitch strap_width strap_width core_x core_x
   upvar #0 m8_width m8_width m8_pitch m8_pitch m8_spacing m8_spacing m8_offset m8_offset
   upvar #0 sram_stack_columns sram_stack_columns sram_m5_width sram_m5_width columns columns
+  upvar #0 sram_m5_via_pitch sram_m5_via_pitch
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -65,7 +66,10 @@ proc build_grid {strap_centre} {
     add_pdn_stripe -grid sram -layer M5 -nets VDD -width $sram_m5_width -pitch $strap_pitch \
       -offset [expr {fmod($strap_centre + $strap_pitch / 2 - [lindex $columns 0], $strap_pitch)}]
     add_pdn_connect -grid sram -layers {M4 M5}
-    add_pdn_connect -grid sram -layers {M5 M9} -max_columns 1
+    # the vias to M9 stand apart along the strap, so that their landings on M6 to M8 keep to
+    # those layers' width and via spacing rules
+    set pitch $sram_m5_via_pitch
+    add_pdn_connect -grid sram -layers {M5 M9} -max_columns 1 -split_cuts [list M6 $pitch M7 $pitch M8 $pitch]
   }
 
   return [expr {[catch {pdngen}] == 0}]

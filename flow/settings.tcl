@@ -22,6 +22,8 @@ set m8_rail_pitches 20
 set sram_stack_columns 1
 # width of M5 straps under the VDD straps over each SRAM in um; left empty, the SRAMs have none
 set sram_m5_width {}
+# pitch in um of the vias from those straps to M9
+set sram_m5_via_pitch 0.3
 
 # placement
 set place_density 0.62
