@@ -23,7 +23,7 @@ set sram_stack_columns 1
 # width of M5 straps under the VDD straps over each SRAM in um; left empty, the SRAMs have none
 set sram_m5_width {}
 # pitch in um of the vias from those straps to M9
-set sram_m5_via_pitch 0.3
+set sram_m5_via_pitch 0.5
 
 # placement
 set place_density 0.62
