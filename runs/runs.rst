@@ -255,3 +255,43 @@ cells without taps and fill.
      - 0 (sign-off drc)
      - 6,124 and 6,158 um2, 52%
      - 17,823 and 18,034 synthesized, 21,566 and 21,846 placed
+   * - `settings-rebuild <settings-rebuild.rst>`_
+     - d9ffc57
+     - releases 1.0 and 1.1 rebuilt after the move to settings (DEFs equal byte for byte)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - `grade-baseline <grade-baseline.rst>`_
+     - 79f15c1 and later
+     - release 1.1's layout timed at 1.000 ns (sign-off slack fails, as measured)
+     - -30.5 (sign-off)
+     - -1,585
+     - +8.2 (sign-off)
+     - none
+     - none
+     - none
+     - 178 failing endpoints in 3 groups
+   * - `grade-layout <grade-layout.rst>`_, grade-1
+     - 79f15c1
+     - GDS, sign-off slack, electrical and clocks
+     - +95.0 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 3 tracks
+     - 0
+     - 6,179 um2, 52%
+     - 18,135 synthesized
+   * - `grade-layout <grade-layout.rst>`_, grade-3
+     - ac3c2a3
+     - GDS
+     - +98.7 (flow)
+     - 0
+     - +23.2 at SS (flow)
+     - 12 tracks over one SRAM
+     - 0
+     - 6,206 um2, 53%
+     - 18,568 synthesized
