@@ -361,3 +361,133 @@ who had no part in it. The same severity scale applies.
      - Each new flop's clock pin joins the leaf net of the nearest register on the same clock
        source (port or clock gate) before timing repair.
      - skew check and sign-off's clock checks on the ECO layout
+
+1 GHz speed grade (release 1.2)
+-------------------------------
+
+The plan of the speed grade was read against the requirements and the rest of the plan before the
+grade's patch was written. Findings S-1 to S-4 were answered in the plan of the change, and G-1 to
+G-11 came from a second reading of it by a reviewer who had no part in it, given only the
+requirements and the plan. The same severity scale applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S-1
+     - A register between the SRAM read and the replica sum lengthens the loop from a read's issue
+       to the reuse of its FIFO entry from 6 edges to 7, so the stream gives 6 beats in 7 cycles
+       and the first ``m_axis_tvalid`` comes a cycle later than in release 1.1.
+     - medium
+     - No register is added. The eight replica sums take a Sklansky parallel-prefix adder, and the
+       readout keeps its cycle timing.
+     - the bench's readout and workload runs at 1.000 ns on the grade's RTL and netlists; the
+       equivalence of the grade's synthesized and routed netlists with release 1.1's RTL
+   * - S-2
+     - The grid stage places the M9 straps by a search from the first SRAM column, so a column
+       moved by 0.192 um moves every supply pin, and a bank moved by 2.4 um stops the stage.
+     - medium
+     - The grade's grid takes release 1.1's strap origin (VSS at 8.912 um modulo 6.144 um) as a
+       fixed setting, and an SRAM may move in x only by whole strap pitches. No SRAM moved.
+     - the abstract comparison with release 1.1's (size, pins, M9 supply shapes); sign-off's
+       frozen check
+   * - S-3
+     - With the grid unchanged the VDD drop is about 2.06%, and the grid's values sit in the
+       release's scripts.
+     - low
+     - One change moved those values into settings, with release 1.0's values as defaults and an
+       override file named by a variable. The grade's override adds M5 straps under the VDD
+       straps over the SRAMs.
+     - run settings-rebuild (DEFs equal byte for byte); sign-off's ir check on the grade at
+       3.333 mW for each SRAM
+   * - S-4
+     - The stage budget used LVT flop figures, but the routed scan flops are RVT.
+     - low
+     - The budget at 1.000 ns is restated with ``SDFHx1`` RVT figures.
+     - run grade-baseline, which groups the failing endpoints by stage
+   * - G-1
+     - The bench was written for a 1.111 ns core clock. Run at that period, its throughput over a
+       1.000 ns period reads 7.20 increments per ns, and the gate-level runs and the power
+       workload run 10% slow.
+     - medium
+     - The bench takes the core period from ``+period_ns``. The grade's design file gives
+       ``+period_ns=1.0`` to every run, so the RTL and gate-level runs and the power workload run
+       at 1.000 ns with ``hclk`` unchanged. Sign-off divides the increments per cycle by the
+       design file's period.
+     - sign-off's bench, gatesim and goals on the grade (increments per ns at least 7.99)
+   * - G-2
+     - Port budgets held in picoseconds would keep 444 and 500 ps at 1.000 ns, and the DSP core is
+       not told that its side grows.
+     - medium
+     - The limits give port budgets as shares of the period. The constraints derive 400 and
+       450 ps from the period setting, and the integration notes give the core's side (600 and
+       550 ps).
+     - sign-off's sdc check on the grade; the read-back of the grade's stand-alone constraints
+   * - G-3
+     - A rebuilt clock tree moves the insertion delay and the port arcs, so a core balanced for
+       release 1.1 loses budget or hold margin.
+     - medium
+     - The integration notes give the grade's insertion delay at each corner beside release
+       1.1's, and the grade ships its own Liberty and constraints. Pins, M9 shapes and size are
+       compared with release 1.1's abstract. Obstructions change with the placement and are not
+       compared.
+     - the abstract comparison in ``make signoff``; the model and read-back checks on the grade's
+       views
+   * - G-4
+     - The grade draws more current through the same straps, and the core is given no figure.
+     - medium
+     - The integration notes give the grade's power and leakage on the workload at TT beside
+       release 1.1's.
+     - sign-off's power check on the grade
+   * - G-5
+     - Repair after the grid stage adds cells and current, so a grid sized to just meet 2% on an
+       estimate can fail at sign-off.
+     - low
+     - The grid was chosen on an estimate with margin (1.40% against 2%), and the drop is measured
+       on the routed grade.
+     - sign-off's ir check on the grade
+   * - G-6
+     - The reset gating of ``vec_ready`` and ``m_axis_tvalid`` is an input-to-output path with
+       167 and 117 ps at 1.000 ns.
+     - low
+     - The constraints time both as port paths, and synthesis reports ``rst_n`` to
+       ``m_axis_tvalid`` as its latest path. They are closed in layout like any other path.
+     - sign-off's slack check on the grade
+   * - G-7
+     - The grade adds logic inside the fixed outline, so the start utilization can leave the
+       floorplan check's band.
+     - medium
+     - The grade's start utilization is measured at its floorplan and held to the release's band
+       (50% to 52.5%).
+     - the floorplan and scan check on the grade in CI and ``make signoff``
+   * - G-8
+     - Only the synthesized netlist is proved against release 1.1's RTL, so nothing ties the
+       routed netlist to release 1.1's function.
+     - low
+     - The routed netlist is also proved against release 1.1's RTL, with ``scan_en`` held at 0.
+     - the routed equivalence run of ``make signoff``
+   * - G-9
+     - The released flow scripts are edited, and a byte comparison against old runs can fail for
+       reasons outside the edit.
+     - low
+     - The edit is the one the plan asks for. The comparison was made on one machine with the
+       tool versions and thread counts of the reference runs.
+     - run settings-rebuild
+   * - G-10
+     - The SRAM timing view is typical only, so the SRAM path figures at SS and FF are estimates.
+     - low
+     - None beyond the release's. The constraints derate the SRAM's cell delays by 10% either way,
+       and sign-off marks the SRAM paths as estimates.
+     - sign-off's slack check, with its note on the SRAM view
+   * - G-11
+     - The scan chains are stitched again, so the core's test patterns for release 1.1 do not
+       apply.
+     - low
+     - The integration notes state the grade's chains and that patterns must be generated again
+       from its netlist.
+     - the scan shift check through every chain of the grade's netlist
