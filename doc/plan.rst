@@ -925,3 +925,181 @@ run:
    * - hold slack at FF
      - +5 ps
      - release 1.0 gave +8.2 ps
+
+Release 1.2: 1 GHz speed grade
+------------------------------
+
+Release 1.2 is release 1.1 closed at a ``clk`` period of 1.000 ns for the DSP cluster's faster
+part, with the same function, the same uncertainties and derates, and the outline, pins, pin order
+and M9 supply straps of the routed 1.1 layout, so that the DSP core takes it unchanged. Releases
+1.0 and 1.1 stay as they are and are still built and signed off by ``make signoff``. The grade is
+a full implementation, from synthesis to GDS, by the release's flow scripts and rules. Its own
+files are in ``grade/``: the RTL patch, the design file, the constraints (the release's at a
+core period of 1,000 ps), the settings that differ from the release's, and the make include that
+builds it in ``build/1ghz``. Its sign-off configuration is ``signoff/henan_hist_1ghz.toml``.
+
+Settings
+~~~~~~~~
+
+Every value that the grade may change is a setting in ``flow/settings.tcl`` (grid, placement
+density, repair margins, cells that repair may not use, global routing's layer adjustments) or in
+the constraints (the core period, from which the port budgets follow), with release 1.0's values
+as defaults. ``FLOW_SETTINGS`` names an override file, and ``grade/settings.tcl`` is the grade's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - release
+     - grade
+     - reason
+   * - core period
+     - 1,111 ps
+     - 1,000 ps
+     - the part's clock; the intake budget becomes 400 ps and the readout's 450 ps
+   * - M9 strap origin
+     - searched from the first SRAM column (VSS at 8.912 um modulo 6.144 um)
+     - 8.912 um, fixed
+     - the M9 straps are the block's supply pins (S-2)
+   * - M5 straps over the SRAMs
+     - none
+     - 0.312 um, under each VDD strap that crosses an SRAM
+     - the SRAMs' current at 1 GHz (grid, below)
+   * - global routing's adjustment on M6
+     - 0.3
+     - 0.1
+     - M6 is the only horizontal signal layer over the SRAMs, where the supply stacks take tracks
+
+Rebuilding releases 1.0 and 1.1 after the move to settings gave their DEFs byte for byte (run
+settings-rebuild).
+
+Stage budget at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed scan flops are ``SDFHx1`` in RVT, with about 81 ps from clock to QN and 31 ps of setup
+at SS (S-4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,000
+   * - setup uncertainty
+     - 33
+   * - skew between distant registers (target)
+     - 80
+   * - derate on unshared clock branches
+     - 30
+   * - clock to QN, ``SDFHx1`` RVT
+     - 81
+   * - setup, ``SDFHx1`` RVT
+     - 31
+   * - left for logic and wire
+     - 745
+   * - 5% late derate on that path
+     - 36
+   * - available between distant registers
+     - 709
+
+Registers that share a local tree, which includes the SRAM paths with their clock pins on the
+register tree, see about 20 ps of skew and have about 770 ps. No register is added ahead of the
+SRAM read, because the specification's bound of 8 core cycles from a vector's acceptance to its
+SRAM read is met with nothing to spare, and none between the SRAM read and the replica sum, which
+would lengthen the readout's credit loop from 6 edges to 7 (S-1).
+
+Changes by path group
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed layout, timed with the grade's constraints, misses setup at SS in three
+groups and nowhere else (run grade-baseline): merge stage 3 (2 endpoints, -10.0 ps), SRAM to
+write data (75, -30.6 ps) and SRAM to replica sum (102, -30.3 ps). Each worst path runs through an
+adder that synthesis built as a ripple chain at 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - change
+     - run
+   * - SRAM to replica sum
+     - the eight 32-bit replica sums take a Sklansky parallel-prefix adder (``prefix_adder`` in the
+       grade's patch); the saturation select follows its carry as before
+     - grade-2
+   * - SRAM to write data, merge stage 3
+     - none in the RTL; synthesis at 1,000 ps builds these adders for speed
+     - grade-1
+   * - every group
+     - the layout is built anew at the grade's period, with the release's repair margins
+     - grade-1 to grade-4
+
+The forwarding loop keeps its one-cycle form, its one-hot select and newest-write-wins order, and
+the readout its cycle timing. The patch adds no register and renames none, so the grade's netlists
+are proved equal to release 1.1's RTL from reset (synthesized and routed netlists). Synthesis of the
+grade gives 18,568 cells (6,314 registers) against 18,034 for release 1.1, and a start utilization
+of 51.38% at the frozen outline.
+
+Power grid at 1 GHz
+~~~~~~~~~~~~~~~~~~~
+
+The specification's 3 mW for each SRAM at 900 MHz scales with the read and write rate to 3.333 mW
+at 1 GHz, and sign-off adds the SRAM's own Liberty power at the workload, so each SRAM draws about
+8.0 mW in release 1.1's analysis and about 8.9 mW in the grade's. On release 1.1's layout with the
+grade's figures sign-off measures 2.05% on VDD, worst at the SRAM of pipeline 4, against the limit
+of 2%. Exactly one VDD strap on M9 crosses each SRAM, and the current of an SRAM reaches it through
+the stacks from its M4 supply pins. ``flow/ir_estimate.tcl`` estimates the drop of a grid with the
+SRAM power set and the grid fed at its M9 pins, as sign-off does. It reads 1.98% on release 1.1's
+layout at 8.0 mW for each SRAM, where sign-off gave 1.85%, so it errs high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid at the grade's floorplan, 8.87 mW for each SRAM
+     - VDD estimate
+   * - release 1.1's grid
+     - 2.20%
+   * - two via columns in each stack at the SRAM supply pins
+     - 1.53%, but the wider M7 landings come within spacing of the reserved tracks (1,056
+       shapes in the abstract check of run grade-layout)
+   * - M8 straps across each SRAM at 2.16 um, joined to its M4 pins
+     - not built: the grid tool drops vias between the SRAM pins and M8, and the grid stage
+       stops because the grid is not the one asked for
+   * - M8 straps of 0.24 um every 10 rails
+     - not built: the grid tool leaves channels between the M2 rails unrepaired, and the grid
+       stage stops
+   * - M5 straps of 0.312 um under each M9 strap over an SRAM
+     - 0.75% (VSS 0.35%), but 16 tracks of overflow at global route beside the SRAM edges
+   * - M5 straps of 0.504 um under each M9 strap
+     - 0.69%
+   * - M5 straps of 0.312 um under the VDD straps only
+     - 0.75% (VSS 1.08%), but the continuous via array to M9 breaks the M6 width and V6
+       spacing rules (sign-off drc, run grade-layout)
+   * - the same, with the vias to M9 split along the strap at 0.5, 0.3, 0.25 and 0.2 um
+     - 1.40%, 0.99%, 0.91% and 0.80%
+
+The stacks are the bottleneck. An SRAM's 44 VDD pins on M4 each meet the one VDD strap above it
+in a stack of one via per level, about 46 ohm from V4 to V8, so the 44 stacks in parallel give
+about 1 ohm, or 13 mV at the 12.7 mA of one SRAM. An M5 strap under an M9 strap joins every M4 pin
+that it crosses and meets the M9 strap along the SRAM's whole height, so the upper vias stand in
+a column of about 67 stacks at 0.5 um instead of 44.
+
+Two VSS straps cross each SRAM, near both of its edges, and one VDD strap, so VDD binds. M5 straps
+under the VSS straps blocked the vertical channels beside the SRAMs, so the grade puts 0.312 um
+straps under the VDD straps only, one over each SRAM, which takes about 5% of the M5 tracks over
+it. Their vias to M9 keep one column on the kept M7 track, as the release's stacks do, and stand
+0.5 um apart along the strap. As one array along the whole strap they merged into M6 landings
+taller than the layer's 0.64 um limit, with V6 cuts closer than the rule's 45 nm, which sign-off's
+drc check failed. Split, each landing stands alone, and the kit's DRC deck on a window around one
+SRAM finds no M6 width or via spacing fault. Each landing also takes the M6 tracks at its height
+where horizontal wires cross the VDD strap over an SRAM: at 0.3 um global routing overflowed by
+92 tracks along the straps, at 0.5 um by one (run grade-layout). The M8 and M9 straps are
+unchanged, and the estimate of 1.40% leaves 0.6 points for the repair cells added after the grid
+stage (G-5).
+
+Threshold voltages and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade uses the release's threshold-voltage rules and tree settings. Sign-off's figures of the
+routed grade (run grade-signoff) are in *Henan-HIST integration notes*, section Release 1.2, and in
+the README's targets table.

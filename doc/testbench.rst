@@ -413,3 +413,20 @@ which overwrites it before any read, so no port shows it.
 
 The bench does not check wait states on a write of KEEP alone while the channel is held, and has
 no fabric reset during a kept readout; the review found that case to hold.
+
+The 1 GHz grade (release 1.2)
+-----------------------------
+
+The grade runs the bench of release 1.1 unchanged. Its design file adds ``+period_ns=1.0`` to every
+run, so the core clock of the RTL and gate-level runs and of the power workload is 1.000 ns, with
+``hclk`` as before. The twelve runs pass on the grade's RTL with 100% line and branch coverage, and
+the throughput run gives 8 increments per cycle, 8.0 per ns (sign-off's bench and goals on
+``signoff/henan_hist_1ghz.toml``).
+
+Sign-off's mutant draw on the grade's copy catches 28 of 30 and 18 of 20, two of the control draw
+being proved equivalent. Two mutants fell in the new adder, a stuck propagate term of a prefix node
+(mutant 5) and an inverted addend bit (mutant 21), and both fail the queue_worst run, whose readout
+sums differ from the model's. The survivors are the four of release 1.1's draw that no port shows
+(6, 24, 99 and 109 in this draw, mutants 5, 23, 99 and 108 above), so no mutant survives in the
+grade's new logic. Equivalence of the grade's netlists with release 1.1's RTL covers the adder as
+a whole.

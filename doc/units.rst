@@ -341,3 +341,29 @@ registered at c+3, and replica 0 takes the fold at c+4 through its write port, w
 leaves idle because the intake is drained and the zero write is skipped. The last fold therefore
 lands two edges before the last beat can be taken and the level falls. An assertion in
 ``hist_bank_pipe`` holds that a fold never meets a zero write or an update.
+
+Release 1.2: 1 GHz speed grade
+------------------------------
+
+The grade's patch, ``grade/rtl.patch``, applies to the RTL of release 1.1 and changes one unit. In
+``hist_readout`` each of the eight replica sums adds the two 32-bit counts of a bin in a
+``prefix_adder`` (``u_readout.replica_sum[N].u_total``), a Sklansky parallel-prefix adder of
+``WIDTH`` bits with a carry out, in place of the ``+`` operator. The sum's saturation or wrap
+follows the carry as before. No port, register or cycle changes: the sum is registered at the same
+edge and the readout's credit loop stays at six edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - port
+     - dir
+     - meaning
+   * - ``prefix_adder``
+     - ``a[WIDTH-1:0]``, ``b[WIDTH-1:0]``
+     - in
+     - the addends
+   * - ``prefix_adder``
+     - ``sum[WIDTH-1:0]``, ``carry``
+     - out
+     - the sum and the carry out of its top bit
