@@ -515,3 +515,72 @@ SRAMs' estimate) are as before, within 0.2 mW.
 ``make signoff`` writes the views of release 1.1 into ``build/eco1/handoff/`` with the same files,
 checks and manifest as those of release 1.0 in ``build/handoff/``, which it still writes. The DSP
 core's top should take all views of one release together.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 for a core clock of 1 GHz. It has the function, ports, registers and
+software interface of release 1.1, and the DSP core takes it in place of release 1.1 without a
+change to its floorplan: the outline (90.45 x 135.54 um), the ports, their pin shapes and order
+and the M9 supply straps are those of release 1.1. Sign-off's frozen check compares the ports,
+pins, pin order and outline with release 1.1's layout, and the project's abstract check compares
+the grade's abstract with release 1.1's (size, every pin's shapes, the M9 straps of VDD and VSS).
+Only the obstructions of the abstract differ, because cells and wires are placed and routed anew.
+Every reserved M7 track is still free.
+
+The block is closed at 1.000 ns at SS with the uncertainties and derates of release 1.0. The port
+budgets keep their shares of the period, so the DSP core's side of each port grows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - inputs must arrive within
+     - outputs are valid after
+   * - ``vec_*``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 400 ps (40% of 1,000 ps)
+     - 600 ps, leaving 400 ps outside
+   * - ``m_axis_*``
+     - 450 ps (45%)
+     - 550 ps, leaving 450 ps outside
+   * - AHB-Lite and ``hresetn``, on ``hclk``
+     - 1,375 ps (55% of 2,500 ps), unchanged
+     - 1,125 ps, unchanged
+
+At 900 MHz every path and port of the grade has more room than at 1 GHz, but the grade is signed
+off at 1 GHz only.
+The registers on ``clk`` port paths lie within 50 ps (5% of the period) of the mean arrival.
+The grade's clock trees are built anew, so the insertion delays differ from release 1.1's by up to
+6 ps, and the DSP core must balance its tree to the grade's figures (sign-off, run grade-signoff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 206.2 ps
+     - 154.8 ps
+     - 126.3 ps
+   * - ``hclk``
+     - 63.9 ps
+     - 46.7 ps
+     - 37.2 ps
+
+The grade has views of its own, which ``make signoff`` writes into ``build/1ghz/handoff/`` with
+the same files and checks as release 1.0's: GDS, routed netlist with scan, SPEF, stand-alone
+constraints of each mode at 1 GHz, abstract and Liberty at SS and FF. The DSP core's top should
+take all views of one release together.
+
+The grade draws more current through the same straps. Power on the workload at TT is 81.7 mW, of
+which 70.9 mW is the SRAMs' estimate, against 73.7 mW for release 1.1, and leakage at TT is
+1.045 mW. The block's own static drop from its M9 pins, with 3.333 mW for each SRAM, is 1.40% on
+VDD and 1.27% on VSS, so the core's grid may take 0.60 and 0.73 points of the 2% on the two rails.
+Below the pins the grade has M5 straps of 0.312 um under the VDD straps over each SRAM; the M8 and
+M9 straps are those of release 1.1.
+
+The scan chains are stitched anew by location, so the test patterns of release 1.1 do not apply
+to the grade and must be generated again from its netlist. The grade has 8 chains of 786 or 787
+flops (6,295 in all) with one lockup latch, as release 1.1, so a load still takes 787 shift cycles.
