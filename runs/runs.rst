@@ -295,3 +295,23 @@ cells without taps and fill.
      - 0
      - 6,206 um2, 53%
      - 18,568 synthesized
+   * - `grade-layout <grade-layout.rst>`_, grade-7
+     - 084a763
+     - GDS, full sign-off (FAIL on drc at the M5 straps' vias, and on record) and own scripts
+     - +87.4 (sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - 1 track
+     - 0 (sign-off drc failed)
+     - 6,210 um2, 53%
+     - 18,560 synthesized
+   * - `grade-signoff <grade-signoff.rst>`_
+     - 0ba3bb7
+     - GDS, full sign-off (all pass but record) and own scripts (pass)
+     - +79.4 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 1 track
+     - 0 (sign-off drc)
+     - 53.4% (sign-off)
+     - 18,560 synthesized, 23,580 placed
