@@ -1100,6 +1100,12 @@ stage (G-5).
 Threshold voltages and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade uses the release's threshold-voltage rules and tree settings. Sign-off's figures of the
-routed grade (run grade-signoff) are in *Henan-HIST integration notes*, section Release 1.2, and in
-the README's targets table.
+The grade uses the release's threshold-voltage rules and tree settings, with the SRAM clock pins
+hung on the register tree as in the release. No cell is barred from repair beyond the delay cells,
+and no flop was swapped to LVT by hand, because no path called for it. On the routed grade (run
+grade-signoff) SLVT is 3.1% of the synthesized cells and 2.3% of the placed ones, against 35%
+allowed (release 1.1: 4.1% and 5.2%), and leakage at TT is 1.045 mW against 1.049 mW for release
+1.1. The project's skew script gives a core skew of 22.6 ps at SS and 14.1 ps at FF over 6,218
+registers and 16 SRAM clock pins, and all 508 port registers within 50 ps of the mean arrival.
+Hold at FF, repaired to 10 ps before routing, ends at +4.2 ps in ``func`` and +2.9 ps in
+``shift``. *Henan-HIST integration notes*, section Release 1.2, gives the insertion delays.
