@@ -82,9 +82,11 @@ release-1.1) or by the project's scripts where named:
      - 63.9, 46.7, 37.2 ps
 
 The worst VDD drop now lies at a clock buffer in the middle of the core, not at an SRAM. Hold at FF
-is thinner than in release 1.1 (least +2.9 ps, on a scan input in ``shift``), although the grade
-repairs hold to 10 ps at the tree and at global route. The flow's final report times the slow
-corner only, so where the margin went between global route and sign-off was not traced. Leakage is
+is thinner than in release 1.1. The least slack in both modes is on the input path from the port
+``scan_in[4]`` to the scan input of ``u_alloc.g_entry[3].inc[39]`` (+4.2 ps in ``func``, +2.9 ps in
+``shift``), although the grade repairs hold to 10 ps at the tree and at global route. The flow's
+final report times the slow corner only, so the loss between global route and sign-off on that
+path was not traced. Leakage is
 level with release 1.1, because the grade has fewer SLVT cells.
 
 Not run here: ``--record`` and ``--release``, which run release-1.2 makes on a clean checkout.

@@ -315,3 +315,14 @@ cells without taps and fill.
      - 0 (sign-off drc)
      - 53.4% (sign-off)
      - 18,560 synthesized, 23,580 placed
+   * - `release-1.2 <release-1.2.rst>`_
+     - 0ba3bb7
+     - the three releases from a clean checkout, full sign-off of the three configurations with
+       ``--record`` (PASS), ``--release`` (PASS) and own scripts (pass)
+     - +80.1, +80.5 and +79.4 (sign-off)
+     - 0
+     - +8.2, +8.2 and +2.9 (sign-off)
+     - none, none and 1 track
+     - 0 (sign-off drc)
+     - 52%, 52% and 53%
+     - 17,823, 18,034 and 18,560 synthesized
