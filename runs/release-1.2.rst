@@ -87,4 +87,4 @@ GDS files, which differ only in the dates of their library and structure records
      - equal
 
 Not run here: the read-back of the views in a small top level (``make readback``). CI passed all
-14 steps on a clean clone of commit 0ba3bb7 in 12 minutes and 41 seconds.
+14 steps on clean clones of commits 0ba3bb7 and a0d92ae (12 minutes and 32 seconds).
