@@ -7,6 +7,62 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set chain_count 8
 
+# islands within reach of an hclk register give their first spare flop to hclk, so that a later fix
+# on either side of a crossing finds a spare on its own clock and in its own part of a chain
+if {$spare_islands > 0} {
+  set hclk_registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_} [$inst getName]] || ![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[clock_root [$inst findITerm CLK]] eq "hclk"} {
+      set box [$inst getBBox]
+      lappend hclk_registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([a-z]+[0-9]+)_} [$inst getName] -> island]} {
+      dict lappend islands $island $inst
+    }
+  }
+  set hclk_net [[$block findBTerm hclk] getNet]
+  set reach [expr {round($spare_reach * $dbu)}]
+  set moved 0
+  dict for {island cells} $islands {
+    set box [[lindex $cells 0] getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    set near 0
+    foreach {register_x register_y} $hclk_registers {
+      if {abs($register_x - $x) + abs($register_y - $y) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach inst $cells {
+      if {[string match *_SDFHx1_0 [$inst getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $hclk_net
+        incr moved
+      }
+    }
+  }
+  puts "$moved spare flops on hclk"
+}
+
 # scan flops by clock, the smaller domains first so that they start the chains near the south edge
 set domains [dict create]
 foreach inst [$block getInsts] {

@@ -31,6 +31,10 @@ foreach inst [scan_candidates] {
 }
 puts "swapped $swapped flops"
 
+if {$spare_islands > 0} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 global_connect
 check_supplies
 write_stage 3_scan_swap

@@ -48,6 +48,16 @@ set reserved_track_period 3
 # scan
 set scan_chains 8
 
+# spares
+# islands of spare cells for later metal-only changes, as many as the plan places; none by default
+set spare_islands 0
+# types and counts of every island, besides its tie-low and tie-high cells
+set spare_mix {INVx1 2 BUFx2 1 NAND2xp5 2 NOR2xp33 2 XOR2xp5 1 AOI21xp5 1 OAI21xp5 1 AOI22xp5 1 AO32x1 1 SDFHx1 2}
+# bound in um on the Manhattan distance from any logic cell to an island
+set spare_reach 15
+# reach in um over the free core area that the island points are spread for
+set spare_plan_reach 13
+
 # a speed grade's own values, by stage, in the file that FLOW_SETTINGS names
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)

@@ -21,7 +21,7 @@ endef
 
 $(eval $(call pnr_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) $(PNR_SDC) flow/padding.tcl flow/scan.tcl $(PIN_TABLE)))
 $(eval $(call pnr_stage,2_pdn,pdn,$(PNR_DIR)/1_floorplan.odb))
-$(eval $(call pnr_stage,3_scan_swap,scan_swap,$(PNR_DIR)/2_pdn.odb flow/scan.tcl))
+$(eval $(call pnr_stage,3_scan_swap,scan_swap,$(PNR_DIR)/2_pdn.odb flow/scan.tcl flow/spares.tcl flow/padding.tcl))
 $(eval $(call pnr_stage,4_global_place,global_place,$(PNR_DIR)/3_scan_swap.odb $(PNR_SDC) flow/padding.tcl))
 $(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb flow/scan.tcl))
 $(eval $(call pnr_stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb $(PNR_SDC) flow/padding.tcl))
