@@ -30,7 +30,11 @@ for {set round 1} {$round <= 3} {incr round} {
   set hold_misses [sta::endpoint_violation_count min]
   set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
   puts "ECO round $round: $setup_misses setup, $hold_misses hold and $electrical_misses slew, load or fanout violations"
-  if {$setup_misses + $hold_misses + $electrical_misses == 0} {
+
+  # a hold margin counts here too, because global routing's estimate of a long net can hide a
+  # margin that the routed net no longer gives
+  set hold_short [expr {$eco_hold_margin > 0 && [sta::worst_slack -min] < $eco_hold_margin}]
+  if {$setup_misses + $hold_misses + $electrical_misses == 0 && !$hold_short} {
     break
   }
 
