@@ -12,7 +12,13 @@ set sram_m5_width 0.312
 # the tree of the grade left 2.4 ps of hold at FF after repair to 5 ps
 set tree_hold_margin 10
 set global_route_hold_margin 10
+# the route took 11 ps from a long port net that held release 1.2's hold at FF to 2.9 ps
+set eco_hold_margin 10
 
 # routing
 # M6 is the only horizontal signal layer over the SRAMs, where the supply stacks also take tracks
 set global_route_adjustments {M2-M3 0.5 M4-M5 0.3 M6 0.1 M7 0.3}
+
+# spares
+# islands of spare cells for metal-only changes, by the plan of release 1.3
+set spare_islands 54
