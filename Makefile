@@ -90,7 +90,7 @@ bench: $(BENCH_INPUTS)
 # side, each on its own copy and output folder, and their logs follow in turn.
 CI_BENCHES = bench eco1-bench grade-bench
 CI_STEPS = checks-cases reset-xcheck place_global check_floorplan equiv early \
-    grade-reset-xcheck grade-place_global grade-check_floorplan grade-equiv grade-early
+    grade-reset-xcheck grade-place_global grade-check_floorplan grade-check-spares grade-equiv grade-early
 
 ci:
 	@mkdir -p $(BUILD)/ci

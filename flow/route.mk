@@ -78,6 +78,9 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_TITLE ?= henan_hist hand-off views
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef _SS.lib _FF.lib _func.sdc _shift.sdc)
 HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v _SS.spef _FF.spef) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/rules.rpt
+# files that a configuration adds, with their rows of the manifest's table (file, view, corner or mode)
+HANDOFF_EXTRA ?=
+HANDOFF_EXTRA_ROWS ?=
 copy_view = mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
@@ -126,7 +129,7 @@ $(VIEWS_DIR)/sdc_%.passed: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $
 HANDOFF_CHECKS = $(addprefix $(VIEWS_DIR)/,abstract.passed model.passed sdc_func.passed sdc_shift.passed)
 
 # list of the files, with the commit they were built from
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF) $(HANDOFF_CHECKS)
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF) $(HANDOFF_EXTRA) $(HANDOFF_CHECKS)
 	{ echo "$(HANDOFF_TITLE)"; \
 	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null \
 	      || echo ', built with uncommitted changes')"; \
@@ -141,12 +144,12 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF) $(HANDOFF_CHECKS)
 	    $(TOP)_FF.spef 'parasitics, equal to those of SS' 'FF' \
 	    $(TOP)_func.sdc 'constraints' 'func' \
 	    $(TOP)_shift.sdc 'constraints' 'shift' \
-	    rules.rpt 'manufacturability rules report' -; \
+	    rules.rpt 'manufacturability rules report' - $(HANDOFF_EXTRA_ROWS); \
 	  echo; \
 	  tail -q -n 1 $(VIEWS_DIR)/abstract.rpt $(VIEWS_DIR)/model.rpt $(HANDOFF_DIR)/rules.rpt; \
 	  grep -h -A2 '^readback' $(VIEWS_DIR)/sdc_func_SS.log $(VIEWS_DIR)/sdc_shift_SS.log; \
 	  echo; \
-	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF)); } > $@
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF) $(HANDOFF_EXTRA)); } > $@
 	cat $@
 
 handoff: $(HANDOFF_DIR)/MANIFEST

@@ -33,8 +33,36 @@ $(BUILD)/pins.passed: build/eco1/pnr/final.def $(PIN_TABLE) scripts/pin_table.py
 
 pin-table: $(BUILD)/pins.passed
 
+# spare islands: the placed layout in CI, the routed one at sign-off, which also writes the hand-off's
+# spare table
+SPARE_ARGS = --start $(PNR_DIR)/3_scan_swap.def --settings flow/settings.tcl --settings $(FLOW_SETTINGS) \
+    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF))
+SPARE_INPUTS = $(PNR_DIR)/3_scan_swap.def flow/settings.tcl $(FLOW_SETTINGS) scripts/check_spares.py
+
+$(PNR_DIR)/spares.passed: $(DETAIL_DEF) $(SPARE_INPUTS)
+	$(PYTHON) scripts/check_spares.py --def $(DETAIL_DEF) $(SPARE_ARGS) --report $(PNR_DIR)/spares.rpt
+	touch $@
+
+$(CHECKS_DIR)/spares.passed: $(FINAL_DEF) $(SPARE_INPUTS)
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) $(SPARE_ARGS) --report $(CHECKS_DIR)/spares.rpt \
+	    --table $(CHECKS_DIR)/spares.tsv
+	touch $@
+
+$(BUILD)/handoff/spares.tsv: $(CHECKS_DIR)/spares.passed
+	mkdir -p $(@D) && cp $(CHECKS_DIR)/spares.tsv $@
+
+check-spares: $(PNR_DIR)/spares.passed
+check-spares-routed: $(CHECKS_DIR)/spares.passed
+
+# the committed picture of the placement with the spares
+doc/spares.png: $(FINAL_DEF) scripts/spare_picture.py
+	$(PYTHON) scripts/spare_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) \
+	    --output $@
+
+.PHONY: check-spares check-spares-routed
+
 # release 1.1 is built and signed off before the grade, which starts from its layout and abstract
-signoff-grade: final checks handoff check_floorplan equiv equiv-routed pin-table abstract-reference
+signoff-grade: final checks check-spares-routed handoff check_floorplan equiv equiv-routed pin-table abstract-reference
 	scripts/vt_share $(FINAL_DEF)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 

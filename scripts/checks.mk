@@ -119,6 +119,8 @@ checks: check-rules check-skew scan-shift reset-xcheck reset-xcheck-netlist
 
 # each check must reject its bad input in tests/cases, and with a verdict, not a read error
 CASES_DIR = $(CHECKS_DIR)/cases
+SPARE_CASE_ARGS = --start tests/cases/spares/start.def --settings tests/cases/spares/settings.tcl \
+    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF))
 
 checks-cases: $(SIM_CELLS)
 	@mkdir -p $(CASES_DIR)
@@ -144,6 +146,13 @@ checks-cases: $(SIM_CELLS)
 	    --placed tests/cases/floorplan/bad_placement.def --settings flow/settings.tcl \
 	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) \
 	    --report $(CASES_DIR)/floorplan_bad.rpt; test $$? -eq 1 && grep -q '^FLOORPLAN FAIL' $(CASES_DIR)/floorplan_bad.rpt
+	$(PYTHON) scripts/check_spares.py --def tests/cases/spares/good.def $(SPARE_CASE_ARGS) \
+	    --report $(CASES_DIR)/spares_good.rpt > /dev/null
+	for case in untied_input:tied flop_out_of_chain:chains missing_island:islands beyond_reach:reach wrong_clock:flops; do \
+	  $(PYTHON) scripts/check_spares.py --def tests/cases/spares/$${case%%:*}.def $(SPARE_CASE_ARGS) \
+	      --report $(CASES_DIR)/spares_$${case%%:*}.rpt > /dev/null; \
+	  test $$? -eq 1 && grep -q "^FAIL $${case#*:}" $(CASES_DIR)/spares_$${case%%:*}.rpt || exit 1; \
+	done
 	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
 	    --lef tests/cases/abstract/clean.lef --report $(CASES_DIR)/abstract_clean.rpt
 	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
