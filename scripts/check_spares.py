@@ -620,9 +620,20 @@ def check_flops(netlist, spares, islands, centres, settings, masters, report):
     total = sum(1 for s in spares.values() if s[1] == SPARE_FLOP)
     if not total:
         problems.append("no spare flop to check")
+
+    # every hclk register has an hclk spare flop within reach, as every register has a clk one
+    hclk_centres = [centres[i] for i in sorted(set(hclk_islands)) if i in centres]
+    hclk_worst = (0.0, None)
+    for name, (x, y) in hclk_points:
+        distance = min((abs(x - p[0]) + abs(y - p[1]) for p in hclk_centres), default=float("inf"))
+        hclk_worst = max(hclk_worst, (distance, name))
+        if distance > reach + 1e-9:
+            problems.append(f"{name}: an hclk register {distance:.2f} um from the nearest hclk spare flop's island")
+    hclk_reach = f"{hclk_worst[0]:.2f} um ({hclk_worst[1]})" if hclk_worst[1] else "no hclk register"
     report.check("flops", problems, f"{total} spare flops, {counts['clk']} on clk and {counts['hclk']} on hclk as their "
                  f"islands' rule gives ({len(hclk_points)} of {registers} registers on hclk); "
-                 f"islands with an hclk flop: {' '.join(hclk_islands) or 'none'}", notes)
+                 f"islands with an hclk flop: {' '.join(hclk_islands) or 'none'}; hclk registers to those islands "
+                 f"at most {hclk_reach}", notes)
     return clocks
 
 
@@ -726,17 +737,19 @@ def check_reach(design, centres, settings, masters, report):
                  f"{', '.join(f'{r} {n}' for r, n in sorted(regions.items())) or 'none'}")
 
 
-def write_table(path, layout, design, spares, clocks, places):
+def write_table(path, layout, netlist, spares, clocks, places):
+    design = netlist.design
     lines = [f"# spare cells of {layout}, written by scripts/check_spares.py; x and y in um at the cell's origin,",
-             "# chain and position (from scan_in, 0 first) for spare flops",
-             "name\ttype\tclock\tisland\tx\ty\torientation\tchain\tposition"]
+             "# and for spare flops (SDFHx1, output QN only) the clock pin's net, chain and position (from scan_in, 0 first)",
+             "name\ttype\tclock\tisland\tx\ty\torientation\tclock_net\tchain\tposition"]
     for name in sorted(spares, key=lambda n: (spares[n][0], spares[n][1], spares[n][2])):
         island, kind, _ = spares[name]
         at = design.components[name][2]
         x, y = (f"{um(v, design.units):.3f}" for v in at) if at else ("-", "-")
         chain, position = places.get(name, ("-", "-"))
+        clock_net = (netlist.net(name, "CLK") or "-") if kind == SPARE_FLOP else "-"
         lines.append(f"{name}\t{kind}\t{clocks.get(name, '-')}\t{island}\t{x}\t{y}\t"
-                     f"{design.components[name][3]}\t{chain}\t{position}")
+                     f"{design.components[name][3]}\t{clock_net}\t{chain}\t{position}")
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -765,7 +778,7 @@ def run(args, report):
     places = check_chains(netlist, spares, settings, report)
     check_reach(design, centres, settings, masters, report)
     if args.table:
-        write_table(args.table, args.def_file, design, spares, clocks, places)
+        write_table(args.table, args.def_file, netlist, spares, clocks, places)
     return None
 
 

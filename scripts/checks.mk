@@ -148,7 +148,8 @@ checks-cases: $(SIM_CELLS)
 	    --report $(CASES_DIR)/floorplan_bad.rpt; test $$? -eq 1 && grep -q '^FLOORPLAN FAIL' $(CASES_DIR)/floorplan_bad.rpt
 	$(PYTHON) scripts/check_spares.py --def tests/cases/spares/good.def $(SPARE_CASE_ARGS) \
 	    --report $(CASES_DIR)/spares_good.rpt > /dev/null
-	for case in untied_input:tied flop_out_of_chain:chains missing_island:islands beyond_reach:reach wrong_clock:flops; do \
+	for case in untied_input:tied flop_out_of_chain:chains missing_island:islands beyond_reach:reach wrong_clock:flops \
+	    gated_clock:flops; do \
 	  $(PYTHON) scripts/check_spares.py --def tests/cases/spares/$${case%%:*}.def $(SPARE_CASE_ARGS) \
 	      --report $(CASES_DIR)/spares_$${case%%:*}.rpt > /dev/null; \
 	  test $$? -eq 1 && grep -q "^FAIL $${case#*:}" $(CASES_DIR)/spares_$${case%%:*}.rpt || exit 1; \

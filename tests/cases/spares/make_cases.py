@@ -218,6 +218,11 @@ def main():
     wrong.connect("hclk", "spare_north1_SDFHx1_0", "CLK")
     wrong.write(os.path.join(folder, "wrong_clock.def"))
 
+    gated = build()
+    gated.drop("spare_north1_SDFHx1_1", "CLK")
+    gated.connect("gclk", "spare_north1_SDFHx1_1", "CLK")
+    gated.write(os.path.join(folder, "gated_clock.def"))
+
 
 if __name__ == "__main__":
     main()
