@@ -107,3 +107,30 @@ ir-estimate: $(PNR_DIR)/2_pdn.odb flow/ir_estimate.tcl
 # the committed picture of the grade's routed layout
 doc/layout_1ghz.png: $(PNR_DIR)/route.png
 	convert $< -resize 640x -colors 128 $@
+
+# the spare plan: islands that the scan swap stage places for each planned reach, on this floorplan,
+# measured against the placed cells of a layout without spares (release 1.2's, in SPARE_PLAN_CELLS).
+# The stage stops unless spare_islands equals its count, so each reach runs once to learn the count.
+SPARE_PLAN_DIR = $(BUILD)/spare_plan
+SPARE_PLAN_REACHES = 15 14 13 12 11
+
+spare-plan: $(PNR_DIR)/2_pdn.odb flow/spares.tcl flow/scan_swap.tcl scripts/spare_reach.py
+	test -f "$(SPARE_PLAN_CELLS)"
+	for reach in $(SPARE_PLAN_REACHES); do \
+	  dir=$(SPARE_PLAN_DIR)/$$reach; mkdir -p $$dir; cp $(PNR_DIR)/2_pdn.odb $$dir/; \
+	  count=1; \
+	  for attempt in 1 2; do \
+	    printf 'source %s\nset spare_plan_reach %s\nset spare_islands %s\n' $(FLOW_SETTINGS) $$reach $$count \
+	        > $$dir/settings.tcl; \
+	    $(PNR_ENV) RESULTS_DIR=$$dir FLOW_SETTINGS=$$dir/settings.tcl $(ROUTER) flow/scan_swap.tcl \
+	        > $$dir/scan_swap.log 2>&1 && break; \
+	    count=$$(sed -n 's/.*ERROR: \([0-9]*\) spare islands placed.*/\1/p' $$dir/scan_swap.log); \
+	    test -n "$$count" || { tail -n 5 $$dir/scan_swap.log; exit 1; }; \
+	  done; \
+	  echo "planned reach $$reach um:"; \
+	  $(PYTHON) scripts/spare_reach.py --islands $$dir/3_scan_swap.def --cells $(SPARE_PLAN_CELLS) \
+	      --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) --settings flow/settings.tcl \
+	      --settings $(FLOW_SETTINGS) | sed 's/^/  /'; \
+	done
+
+.PHONY: spare-plan
