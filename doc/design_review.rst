@@ -491,3 +491,146 @@ requirements and the plan. The same severity scale applies.
      - The integration notes state the grade's chains and that patterns must be generated again
        from its netlist.
      - the scan shift check through every chain of the grade's netlist
+
+Spare cells in the 1 GHz grade (release 1.3)
+--------------------------------------------
+
+The plan of the spare cells was read against the requirements and the rest of the plan before any
+spare script was written. Findings SP-1 to SP-4 were answered in the plan of the change, and SP-5
+to SP-11 came from a second reading of it by a reviewer who had no part in it, given only the
+requirements and the plan of the change. The same severity scale applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - SP-1
+     - A 15 um square grid from the core corner puts 20 of its 54 points in SRAM halos. The 34
+       left leave a cell in bank 1's channel at (61.8, 34.4) um 26.0 um from an island, one on the
+       west edge 26.7 um and one below the north SRAM row 21.1 um, where the forwarding loops sit.
+     - high
+     - Islands are placed by region: rows in the three bands, and two or three in each strip
+       beside each SRAM row, with the count set by the planned reach (54 islands at 13 um).
+     - run spare-plan; the spare check's reach item on the placed grade in CI and on the routed
+       grade in ``make signoff``
+   * - SP-2
+     - Spare flops made ``dont_touch`` stop the tree builder, which must connect every register
+       clock pin, and the scan stage, which rewires every scan input. The grade would stop after
+       CI's last stage.
+     - medium
+     - Logic spares and tie cells are ``dont_touch``. Spare flops are fixed only, and the spare
+       check confirms their type, point, clock and chain afterwards.
+     - the grade's full flow; the spare check's points, flops and chains items
+   * - SP-3
+     - With every spare flop on the core clock, a fix like release 1.1's ``hclk`` register moves
+       a spare to an ``hclk`` leaf inside a core part of a chain with no lockup latch, which
+       misses hold by about 60 ps at FF in ``shift``.
+     - medium
+     - Islands within 15 um of an ``hclk`` register give a spare flop to ``hclk``, which the
+       scan stage stitches into the ``hclk`` part of chain 0 ahead of its lockup latch.
+     - the spare check's flops and chains items; the scan shift check; hold at FF in ``shift``
+   * - SP-4
+     - ``spare_<island>_<type>`` gives both flops of an island the same name, so the database
+       returns one of them only and a frozen table cannot name either alone.
+     - low
+     - Names are ``spare_<island>_<type>_<index>``.
+     - the spare check's mix item (unique names, count by type)
+   * - SP-5
+     - The start utilization with spares is not given. From a start of 52% the islands would take
+       the grade to 52.8% to 53.3%, over the floorplan check's 52.5%.
+     - high
+     - The plan states release 1.2's start (51.38%) and the island area (1.7 um2). The grade with
+       spares starts at 52.20%.
+     - the floorplan check on the placed grade in CI
+   * - SP-6
+     - Islands near the crossings with both flops on ``hclk`` leave the core side of a crossing,
+       on ``clk``, without a spare of its clock within reach. Moving an ``hclk`` spare to ``clk``
+       puts a ``clk`` flop into the ``hclk`` part of a chain, as in SP-3.
+     - medium
+     - Those islands give their first flop to ``hclk`` and keep the second on ``clk``. The spare
+       check also measures every ``hclk`` register against the islands with an ``hclk`` flop.
+     - the spare check's flops item (bad case with a flop on the wrong clock)
+   * - SP-7
+     - The mix takes release 1.1's cell types but not its counts. Made in metal, release 1.1's
+       ECO would need 64 data selects for each replica 0 SRAM, against a few in reach.
+     - medium
+     - The plan states the size of fix that the spares serve, a few gates and up to two
+       registers within 15 um, and that a change of release 1.1's size stays a change of all
+       layers. No trial metal-only change was made.
+     - none; listed as open
+   * - SP-8
+     - A spare check by driver function, clock name or a connected scan input passes ties split
+       by repair, a spare flop behind a clock gate, and a flop whose scan input is tied low.
+     - medium
+     - The check works by instance and net. Each input must sit on its own island's named tie-low
+       net, each spare flop's clock must trace to a port through buffers and inverters only, and
+       each chain is traced from ``scan_in`` to ``scan_out``. Spares are inserted after synthesis,
+       and repair leaves the ``dont_touch`` tie nets alone.
+     - the spare check's cases: an untied input, a flop out of a chain, a flop behind a clock
+       gate, a flop on the wrong clock, a missing island, a cell beyond reach
+   * - SP-9
+     - Spares fixed by script get neither the legalizer's padding nor its orientation. Abutting
+       padded cells fail the rules, and cells placed unrotated in alternate rows swap their
+       supply rails.
+     - medium
+     - Islands are placed on the site grid in each row's orientation, clear of taps and halos,
+       with a free site on each side of every padded cell (two where two meet). The first layout
+       had one site between two padded cells, which the detailed placer's check rejected.
+     - the detailed placer's placement check; sign-off's rules and LVS
+   * - SP-10
+     - A later metal-only fix is checked against a rebuild of release 1.3. If the rebuild differs
+       from the released layout, the fix's base-layer comparison passes against the wrong start.
+     - medium
+     - The run record gives the checksum of the released DEF and of the development build of the
+       same commit. A check of a rebuild against a committed checksum is not added.
+     - run release-1.3 (partly; listed as open)
+   * - SP-11
+     - A spare table of name, type, clock, island and place lacks what the team that makes a fix
+       needs, such as the chain, the clock net and the output polarity.
+     - low
+     - The table also gives orientation, the clock pin's net, chain and position, and says that
+       ``SDFHx1`` gives QN only. It gives no clock arrival times.
+     - the spare check's table in the grade's hand-off folder
+
+Findings from reading release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R-1
+     - The report excerpts of run release-1.2 held the equivalence tool's own verdict lines outside
+       the tools folder.
+     - low
+     - The lines moved to the tools folder, and the excerpts speak of the equivalence check.
+     - none needed
+   * - R-2
+     - Hold at FF on the grade was +2.9 ps in ``shift`` and +4.2 ps in ``func``, from port
+       ``scan_in[4]`` to the head of its chain, although repair had held 10 ps at global route.
+     - medium
+     - The route took 15.6 ps from a 14 fF port net that global routing had placed on lower
+       layers, and the ECO stage repaired only below 0 ps. The grade's ECO stage keeps a 10 ps
+       margin on the routed layout.
+     - hold at FF in both modes in sign-off's slack check (run spare-signoff)
+   * - R-3
+     - One track of global-route overflow was recorded below pipeline 7's SRAM.
+     - low
+     - Read again: the build of run release-1.2 wrote no congestion report, and its final
+       congestion report shows no overflow on any layer. The track was seen in an earlier build.
+       The grade with spares routes with none either.
+     - the global route stage's congestion report (run spare-layout)
+   * - R-4
+     - Three ``signoff run --release`` runs side by side ran the machine out of memory.
+     - low
+     - The release runs are made one after another.
+     - run release-1.3

@@ -1109,3 +1109,191 @@ allowed (release 1.1: 4.1% and 5.2%), and leakage at TT is 1.045 mW against 1.04
 registers and 16 SRAM clock pins, and all 508 port registers within 50 ps of the mean arrival.
 Hold at FF, repaired to 10 ps before routing, ends at +4.2 ps in ``func`` and +2.9 ps in
 ``shift``. *Henan-HIST integration notes*, section Release 1.2, gives the insertion delays.
+
+Release 1.3: spare cells in the 1 GHz grade
+-------------------------------------------
+
+Release 1.3 is the 1 GHz grade built again with islands of spare cells in its floorplan, so that a
+later functional fix can be made in the metal and via layers alone. Function, RTL, bench, ports,
+pins, pin order, outline and M9 straps are those of release 1.2, and the synthesized netlist is the
+same, because the spares are added in the layout. Releases 1.0 and 1.1 have no spares: the setting
+is off by default and their DEFs rebuild byte for byte.
+
+Settings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - default
+     - grade
+     - use
+   * - ``spare_islands``
+     - 0 (no spares)
+     - 54
+     - islands placed by the scan swap stage, which stops if the plan gives another count
+   * - ``spare_mix``
+     - below
+     - the same
+     - types and counts of every island, besides its two tie cells
+   * - ``spare_reach``
+     - 15 um
+     - 15 um
+     - bound on the Manhattan distance from any logic cell to an island
+   * - ``spare_plan_reach``
+     - 13 um
+     - 13 um
+     - reach over the free core area that the island points are spread for
+   * - ``eco_hold_margin``
+     - 0 ps
+     - 10 ps
+     - hold margin of the routed ECO stage, which also repairs a design whose worst hold is under it
+
+Island points
+~~~~~~~~~~~~~
+
+The free core area of the floorplan falls into three bands across the core, between the SRAM rows
+and the core edges, and into strips beside each SRAM row. The scan swap stage finds them from the
+core box, the SRAM instances with their halos and the rows, so the points follow the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - islands at 13 um
+   * - south band
+     - 88.3 x 14.5
+     - one row of 8
+   * - middle band
+     - 88.3 x 29.1
+     - two rows of 8
+   * - north band
+     - 88.3 x 14.5
+     - one row of 8
+   * - west strip, each SRAM row
+     - 5.4 x 37.6
+     - 2
+   * - bank channel, two in each SRAM row
+     - 12.2 x 37.6
+     - 3
+   * - east strip, each SRAM row
+     - 9.1 x 37.6
+     - 3
+
+A band of height h and width W with m rows of c islands reaches h/2m + W/2c, and the stage takes the
+m that needs the fewest islands. A strip of width w and height H takes its islands down its middle,
+at least two, H/2(r - w/2) rounded up for a planned reach r. Replicas 1 and 2 of each SRAM row
+abut, so there is no strip between them. Each island is centred on its point, in two rows, on the
+site grid and in each row's orientation, clear of taps and halos.
+
+The planned reach was chosen on release 1.2's routed layout (run spare-plan), whose 23,580 logic
+cells were measured against the islands that each planned reach gives on the same floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planned reach (um)
+     - islands
+     - spares
+     - spare flops
+     - worst distance on release 1.2 (um)
+   * - 15
+     - 44
+     - 616
+     - 88
+     - 14.55
+   * - 14
+     - 48
+     - 672
+     - 96
+     - 13.58
+   * - 13
+     - 54
+     - 756
+     - 108
+     - 12.66
+   * - 12
+     - 68
+     - 952
+     - 136
+     - 11.66
+
+At 13 um the worst cell is 2.3 um inside the bound, which leaves room for the placement to shift
+around the islands. At 15 um it would be 0.45 um inside, and 12 um adds 14 islands for 1 um.
+
+Mix
+~~~
+
+Every island holds the same cells, all RVT, with their inputs on the island's own tie-low cell and
+their outputs open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - reason
+   * - ``INVx1``
+     - 2
+     - inversions, and the polarity of a spare flop's QN
+   * - ``BUFx2``
+     - 1
+     - a stronger driver or a delay
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - general logic
+   * - ``XOR2xp5``
+     - 1
+     - parity and compare
+   * - ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``
+     - 1 each
+     - gating and selects
+   * - ``AO32x1``
+     - 1
+     - a data select of the kind that release 1.1's ECO used
+   * - ``SDFHx1``
+     - 2
+     - registers, as release 1.1's ECO added
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the island's constants
+
+That is 14 spares and two tie cells an island, 756 spares (108 flops) and 108 tie cells in all,
+3.2% of the placed cells of release 1.2. An island takes 6.3 um of row, 1.7 um2, with a free site
+on each side of ``SDFHx1`` and ``AOI22xp5``, which the rules pad. The start utilization rises from
+51.38% to 52.20%, inside the floorplan check's band of 50% to 52.5%. An island serves a fix of a
+few gates and up to two registers within 15 um, and a register that must hold its value takes the
+select and an inverter as well, because ``SDFHx1`` has no enable and gives QN only. A change of
+release 1.1's size, 64 data selects for each replica 0 SRAM, is larger than the spares in reach
+and stays a change of all layers (SP-7).
+
+Spare flops and clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spare flops have D tied low and are clocked from a leaf of their island's tree, ungated, and the
+scan stage stitches them into the chains with the functional flops, so the chains stay balanced
+(800 or 801 flops each). After global placement, islands within 15 um of an ``hclk`` register
+move their first spare flop to ``hclk``, and their second stays on ``clk`` for the core side of
+the crossings (SP-3, SP-6). On the grade that is islands south0 to south3, so 4 spare flops are on
+``hclk``, stitched into the ``hclk`` part of chain 0 ahead of its lockup latch, and 104 on
+``clk``. The 108 spare flops add 1.7% to the 6,314 registers on the trees.
+
+Logic spares and tie cells are ``dont_touch``, so that repair neither sizes them nor moves their
+tie nets. Spare flops are fixed but not ``dont_touch``, because the scan stage and the tree
+builder connect them (SP-2). The spare check confirms on the routed layout that each is still an
+RVT ``SDFHx1`` at its point.
+
+Hold at FF
+~~~~~~~~~~
+
+Release 1.2 ended at +2.9 ps of hold at FF in ``shift``, from port ``scan_in[4]`` to the head of
+its chain, although repair had held 10 ps at global route. Global routing had put the 14 fF net
+from the port's buffer to the chain's head mostly on M2, M4 and M5, and the detailed router moved
+it to M6 and M7, which took 11.1 ps of wire delay from the path and 4.1 ps more through the faster
+slew at the scan input. Extraction and constraints agree between the flow and sign-off within
+about 3.6 ps, which is the choice of the register that the port budgets refer to. The ECO stage,
+which times the routed layout, repaired hold only below 0 ps. The grade's ECO stage now keeps the
+10 ps margin of global route, which adds 529 ``BUFx2`` at scan and functional endpoints that
+routing left under 10 ps at FF (run spare-layout).
