@@ -51,7 +51,5 @@ centres of the islands that the stage placed. The floorplan, rows and taps are t
 Every planned reach keeps release 1.2's cells inside the 15 um bound. The grade takes 13 um
 (``spare_plan_reach``, ``spare_islands`` 54): the worst cell stays 2.3 um inside the bound for a
 placement that moves around the islands, at 756 spares, in the plan's range of 650 to 800. At
-15 um the margin is 0.45 um. The worst cells at 13 um and above lie at the far end of a band
-column or a strip, and the first reach that adds a second row to the south and north bands is
-11 um. Not measured here: the reach on the placement with spares, which the spare check gives
+15 um the margin is 0.45 um. Not measured here: the reach on the placement with spares, which the spare check gives
 (run spare-layout).
