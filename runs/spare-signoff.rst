@@ -41,8 +41,8 @@ release-1.2, commit 0ba3bb7).
    * - hold at FF, ``func`` and ``shift``
      - +4.2 ps, +2.9 ps
      - +9.8 ps, +9.8 ps
-   * - hold buffers, global route and ECO
-     - 683, none
+   * - hold buffers of the hold repair at global route, and of the ECO
+     - 650, none
      - 683, 529
    * - overflow at the end of global routing
      - none (read again, run spare-layout)
