@@ -584,3 +584,52 @@ M9 straps are those of release 1.1.
 The scan chains are stitched anew by location, so the test patterns of release 1.1 do not apply
 to the grade and must be generated again from its netlist. The grade has 8 chains of 786 or 787
 flops (6,295 in all) with one lockup latch, as release 1.1, so a load still takes 787 shift cycles.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1 GHz grade of release 1.2 with spare cells in its floorplan, for later fixes
+in the metal and via layers alone. Nothing changes at the boundary: function, registers, ports,
+pin shapes and order, outline and M9 supply straps are those of release 1.2 and so of release 1.1
+(sign-off's frozen check and the abstract comparison with release 1.1's), and the DSP core takes
+it in place of release 1.2. The port budgets, modes and reset sequence are those of release 1.2.
+
+The block holds 54 islands of spare cells, each with two inverters, a buffer, two NAND2, two
+NOR2, an XOR2, AOI21, OAI21, AOI22 and AO32 cells, two scan flops and a tie-low and a tie-high
+cell, all RVT. Every logic cell lies within 15 um of an island (12.8 um at most). Logic spares
+have their inputs on the island's tie-low cell and their outputs open. Spare flops have D tied
+low and are clocked and in the scan chains: four of them, in the islands along the south edge near
+the register slave, on ``hclk``, the other 104 on ``clk``. The hand-off folder of the grade holds
+the spare table ``spares.tsv``, written from the routed layout, with each spare's name, type,
+island, place and orientation, and for spare flops the clock, the clock pin's net and the place
+in its chain. A later fix names its spares from that table.
+
+The spare flops load the trees, which are built anew, so the mean insertion delays change by up
+to 6 ps against release 1.2, and the DSP core must balance its tree to these figures (sign-off,
+run spare-signoff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 199.9 ps
+     - 149.4 ps
+     - 121.3 ps
+   * - ``hclk``
+     - 63.4 ps
+     - 46.7 ps
+     - 37.4 ps
+
+Power on the workload at TT is 81.85 mW (release 1.2: 81.67 mW), of which the clock tree takes
+2.515 mW, and leakage at TT is 1.046 mW. The block's own static drop from its M9 pins, with
+3.333 mW for each SRAM, is 1.43% on VDD and 1.27% on VSS, so the core's grid may take 0.57 and
+0.73 points of the 2% on the two rails.
+
+The chains are stitched anew and hold the spare flops: 8 chains of 800 or 801 flops (6,403 in
+all) with one lockup latch, so a load takes 801 shift cycles, and the test patterns of release
+1.2 must be generated again from the grade's netlist. The grade's views are in
+``build/1ghz/handoff/``, with the same files and checks as release 1.2's and the spare table.
