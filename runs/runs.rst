@@ -5,7 +5,9 @@ One row for each run that decided something. Slack is in ps for ``clk`` in mode 
 at SS and hold at FF. Overflow is from the global router's final congestion report, and DRC is the
 detailed router's count (sign-off's deck is in the records). Area is the flow's design area (cells
 and SRAMs) with its share of the core. Cells count the synthesized netlist, or the placed logic
-cells without taps and fill.
+cells without taps and fill. The grade's rows that give 1 track of overflow took the router's last
+overflow line before a further round; the build of run release-1.2 ended with none (run
+spare-layout).
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +328,53 @@ cells without taps and fill.
      - 0 (sign-off drc)
      - 52%, 52% and 53%
      - 17,823, 18,034 and 18,560 synthesized
+   * - `spare-plan <spare-plan.rst>`_
+     - 68fb135
+     - scan swap stage with spare islands, for planned reaches of 15 to 11 um
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 44 to 76 islands; 54 at 13 um, worst cell 12.66 um from an island
+     - release 1.2's 23,580 placed cells measured
+   * - `spare-layout <spare-layout.rst>`_ (spare-1)
+     - before bcbe578
+     - detailed placement (placement check failed on 54 padded spares)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 52.20% at the start
+     - 18,560 synthesized
+   * - `spare-layout <spare-layout.rst>`_ (spare-2)
+     - bcbe578
+     - global route
+     - +99.8 (flow)
+     - 0
+     - +10.5 (flow)
+     - none
+     - not routed
+     - 52.20% at the start
+     - 18,560 synthesized
+   * - `spare-layout <spare-layout.rst>`_ (spare-3)
+     - 9f89eb7
+     - GDS
+     - +99.3 (flow)
+     - 0
+     - +10.2 (flow)
+     - none
+     - 0
+     - 6,405 um2, 54%
+     - 18,560 synthesized
+   * - `spare-signoff <spare-signoff.rst>`_
+     - 68fb135
+     - GDS of spare-3, full sign-off (all pass but record) and own scripts (pass)
+     - +104.3 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 54.4% (sign-off)
+     - 18,560 synthesized, 24,824 placed
