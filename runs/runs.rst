@@ -378,3 +378,14 @@ spare-layout).
      - 0 (sign-off drc)
      - 54.4% (sign-off)
      - 18,560 synthesized, 24,824 placed
+   * - `release-1.3 <release-1.3.rst>`_
+     - de87295
+     - the three releases from a clean checkout, full sign-off of the three configurations with
+       ``--record`` (PASS), ``--release`` one after another (PASS) and own scripts (pass)
+     - +80.1, +80.5 and +104.3 (sign-off)
+     - 0
+     - +8.2, +8.2 and +9.8 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 52%, 52% and 54.4%
+     - 17,823, 18,034 and 18,560 synthesized

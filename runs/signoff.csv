@@ -17,20 +17,20 @@ henan_hist,timed_endpoints,28052
 henan_hist,wire_length_um,140510
 henan_hist_1ghz,bench_cycles,2167
 henan_hist_1ghz,bench_increments_per_cycle,8
-henan_hist_1ghz,cell_area_um2,3948.53
+henan_hist_1ghz,cell_area_um2,4066.83
 henan_hist_1ghz,core_area_um2,11776.1
 henan_hist_1ghz,die_area_um2,12259.6
 henan_hist_1ghz,excepted_endpoints,722
 henan_hist_1ghz,exceptions,12
-henan_hist_1ghz,hold_slack_ns,0.002911
+henan_hist_1ghz,hold_slack_ns,0.009808
 henan_hist_1ghz,increments_per_ns,8
 henan_hist_1ghz,max_delays_ns,11
 henan_hist_1ghz,period_ns,1
-henan_hist_1ghz,power_mw,81.6695
-henan_hist_1ghz,setup_slack_ns,0.079378
+henan_hist_1ghz,power_mw,81.8487
+henan_hist_1ghz,setup_slack_ns,0.104274
 henan_hist_1ghz,synth_cells,18560
-henan_hist_1ghz,timed_endpoints,28096
-henan_hist_1ghz,wire_length_um,152069
+henan_hist_1ghz,timed_endpoints,28312
+henan_hist_1ghz,wire_length_um,154338
 henan_hist_eco1,bench_cycles,2169
 henan_hist_eco1,bench_increments_per_cycle,8
 henan_hist_eco1,cell_area_um2,3819.93
