@@ -125,6 +125,12 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release
 	$(MAKE) --no-print-directory eco1-signoff
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory released-check
+
+# each rebuilt routed layout against the checksum of its released layout, so that a metal-only fix
+# starts from the layout that was released (runs/released.sha256, written by the same script)
+released-check:
+	$(PYTHON) scripts/check_released.py --table runs/released.sha256
 
 signoff-release: final checks handoff check_floorplan
 	scripts/vt_share $(FINAL_DEF)
@@ -143,5 +149,5 @@ grade-signoff:
 grade-%:
 	$(GRADE_MAKE) $*
 
-.PHONY: synth equiv early bench ci signoff signoff-release grade-signoff tools-present FORCE
+.PHONY: synth equiv early bench ci signoff signoff-release released-check grade-signoff tools-present FORCE
 FORCE:

@@ -154,6 +154,12 @@ checks-cases: $(SIM_CELLS)
 	      --report $(CASES_DIR)/spares_$${case%%:*}.rpt > /dev/null; \
 	  test $$? -eq 1 && grep -q "^FAIL $${case#*:}" $(CASES_DIR)/spares_$${case%%:*}.rpt || exit 1; \
 	done
+	$(PYTHON) scripts/check_released.py --table tests/cases/released/good.sha256 > $(CASES_DIR)/released_good.rpt
+	for case in wrong:'has sha256' missing:'is missing'; do \
+	  $(PYTHON) scripts/check_released.py --table tests/cases/released/$${case%%:*}.sha256 \
+	      > $(CASES_DIR)/released_$${case%%:*}.rpt; \
+	  test $$? -eq 1 && grep -q "^fail case: .*$${case#*:}" $(CASES_DIR)/released_$${case%%:*}.rpt || exit 1; \
+	done
 	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
 	    --lef tests/cases/abstract/clean.lef --report $(CASES_DIR)/abstract_clean.rpt
 	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
