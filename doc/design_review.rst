@@ -587,8 +587,12 @@ requirements and the plan of the change. The same severity scale applies.
        from the released layout, the fix's base-layer comparison passes against the wrong start.
      - medium
      - The run record gives the checksum of the released DEF and of the development build of the
-       same commit. A check of a rebuild against a committed checksum is not added.
-     - run release-1.3 (partly; listed as open)
+       same commit. After the release, ``make signoff`` ends with ``make released-check``, which
+       compares each rebuilt routed DEF with the released one's checksum in
+       ``runs/released.sha256`` (written by the same script from the build of run release-1.3)
+       and fails on a difference or a missing layout.
+     - run release-1.3; the check's script on that build (pass) and the check's cases in
+       ``make checks-cases`` (a changed and a missing layout, each failing for its own reason)
    * - SP-11
      - A spare table of name, type, clock, island and place lacks what the team that makes a fix
        needs, such as the chain, the clock net and the output polarity.
