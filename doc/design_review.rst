@@ -561,8 +561,12 @@ requirements and the plan of the change. The same severity scale applies.
      - medium
      - The plan states the size of fix that the spares serve, a few gates and up to two
        registers within 15 um, and that a change of release 1.1's size stays a change of all
-       layers. No trial metal-only change was made.
-     - none; listed as open
+       layers. After the release, a trial change (the last flag qualified by the valid flag)
+       was made from two spares of one island on the released routed database, with no cell
+       added or moved, and proved against the changed RTL; its GDS, drc, lvs and simulation were
+       not run, and a change of release 1.1's size still does not fit.
+     - run metal-trial (``make grade-metal-trial``), with the metal-only comparison's bad cases in
+       ``make checks-cases``; the size limit stays open
    * - SP-8
      - A spare check by driver function, clock name or a connected scan input passes ties split
        by repair, a spare flop behind a clock gate, and a flop whose scan input is tied low.

@@ -389,3 +389,14 @@ spare-layout).
      - 0 (sign-off drc)
      - 52%, 52% and 54.4%
      - 17,823, 18,034 and 18,560 synthesized
+   * - `metal-trial <metal-trial.rst>`_
+     - a9d7e24
+     - metal-only change on the released grade's routed database (two spares), sign-off's slack,
+       electrical, routing and clocks checks (pass)
+     - +104.3 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - not reported (five nets routed again)
+     - 0
+     - unchanged
+     - none added, removed or moved
