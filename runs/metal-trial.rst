@@ -61,4 +61,5 @@ Not done in this trial: the GDS of the changed layout and sign-off's drc and lvs
 and gate-level simulation of the changed netlist, the hand-off views, and the spare check and
 spare table after the change, which would list the two used spares as no longer free. A fix of
 release 1.1's size would still not fit the spares (SP-7).
+
 Excerpts are in ``runs/reports/metal-trial.txt``.
