@@ -5,6 +5,24 @@ SHELL = /bin/bash
 # a speed grade names its make include in GRADE, which sets the build folder, the design file, the
 # constraints, the flow's settings file and the sign-off configuration ahead of the release's values
 GRADE ?=
+
+# a copy of the release's rtl and bench with patches applied in order, in a folder of a grade's build.
+# $(1) folder, $(2) patches
+release_files = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+GRADE_BASE := $(call release_files,d["files"] + d["bench"]["files"])
+
+define patched_copy
+$(1)/inputs.sha256: $(GRADE_BASE) $(2) FORCE
+	$$(call stamp,$(GRADE_BASE) $(2),)
+
+$(1)/applied: $(1)/inputs.sha256
+	rm -rf $(1)/rtl $(1)/tb
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(2); do patch -s -p1 -d $(1) < $$$$patch || exit 1; done
+	cp $$< $$@
+endef
+
 ifneq ($(GRADE),)
 include $(GRADE)
 endif
@@ -148,6 +166,12 @@ grade-signoff:
 
 grade-%:
 	$(GRADE_MAKE) $*
+
+# functional ECO 2 on the grade's routed database, by the same rules in a folder of its own
+ECO2_MAKE = $(MAKE) --no-print-directory GRADE=eco/eco2/eco2.mk
+
+eco2-%:
+	$(ECO2_MAKE) $*
 
 .PHONY: synth equiv early bench ci signoff signoff-release released-check grade-signoff tools-present FORCE
 FORCE:

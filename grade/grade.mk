@@ -11,8 +11,6 @@ CONFIG = signoff/henan_hist_1ghz.toml
 # constraints read the release's file there
 SYNTH_ENV = DESIGN_HOME=$(CURDIR)
 
-release_files = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
-GRADE_BASE := $(call release_files,d["files"] + d["bench"]["files"])
 GRADE_PATCHES = eco/rtl.patch eco/tb.patch grade/rtl.patch
 GRADE_SRC = $(BUILD)/src
 GRADE_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
@@ -22,19 +20,6 @@ REFERENCE_SRC = $(BUILD)/reference
 REFERENCE_PATCHES = eco/rtl.patch eco/tb.patch
 EQUIV_RTL := $(addprefix $(REFERENCE_SRC)/,$(call release_files,d["files"]))
 LAST_NETLIST = $(SYNTH_NETLIST)
-
-# $(1) folder, $(2) patches
-define patched_copy
-$(1)/inputs.sha256: $(GRADE_BASE) $(2) FORCE
-	$$(call stamp,$(GRADE_BASE) $(2),)
-
-$(1)/applied: $(1)/inputs.sha256
-	rm -rf $(1)/rtl $(1)/tb
-	mkdir -p $(1)
-	cp -r rtl tb $(1)/
-	for patch in $(2); do patch -s -p1 -d $(1) < $$$$patch || exit 1; done
-	cp $$< $$@
-endef
 
 $(eval $(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES)))
 $(eval $(call patched_copy,$(REFERENCE_SRC),$(REFERENCE_PATCHES)))

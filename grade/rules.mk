@@ -185,3 +185,10 @@ $(TRIAL_DIR)/equiv.passed: $(TRIAL_DIR)/trial.v $(TRIAL_DIR)/synth/$(TOP).v $(TR
 metal-trial: $(TRIAL_DIR)/metal.passed $(TRIAL_DIR)/equiv.passed
 
 .PHONY: metal-trial
+
+# islands with no logic cell near them, on the routed grade
+far-islands: $(FINAL_DEF) scripts/far_islands.py
+	$(PYTHON) scripts/far_islands.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) \
+	    --bound 15
+
+.PHONY: far-islands
