@@ -269,9 +269,17 @@ Unused bits read as 0 and ignore writes, except in BIN_COUNT (see Configuration)
      - ABORTED
      - W1C
      - a core reset ended an outstanding command
+   * - 7
+     - CORE_RESET
+     - W1C
+     - CORE_IN_RESET has read 1 since the bit was last cleared, so the counts may have been lost
+       to a core reset; set in every ``hclk`` cycle in which CORE_IN_RESET reads 1. 1 GHz part from
+       release 1.4 only, reads 0 on the other parts and releases
 
 The sticky bits are cleared by ``hresetn``. A write of 1 clears a sticky bit, but an event that
-arrives in the same cycle as that write leaves the bit set.
+arrives in the same cycle as that write leaves the bit set. For CORE_RESET the event is every cycle
+in which CORE_IN_RESET reads 1, so a write of 1 clears it only once the core is out of reset and
+its clear of all bins has ended.
 
 AHB-Lite transfers
 ------------------
@@ -366,6 +374,25 @@ taken normally. A write to CTRL in that time gets wait states until the reset co
 been taken and then runs behind it. A write to CONFIG or BIN_COUNT changes the register, and the
 configuration that is sent carries the new value.
 
+CORE_RESET (1 GHz part, release 1.4) tells software that a core reset has cleared the counts since
+it last looked, also one that began and ended between two reads of STATUS, which CORE_IN_RESET
+alone can miss. Its value after each reset is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - CORE_RESET
+   * - power-up, both resets
+     - 0 while ``hresetn`` is low, then 1 from the first ``hclk`` cycle after it, because the core is
+       still in reset or in its clear of all bins
+   * - core reset alone, of any length
+     - set at the first rising edge of ``hclk`` after ``rst_n`` falls, and 1 until a write of 1 after
+       the clear of all bins has ended
+   * - fabric reset alone
+     - 0 from the first cycle of the reset, and 0 through the channel restart that follows, because
+       CORE_IN_RESET follows the core alone
+
 Status events that the core raised before ``hresetn`` fell, or within a few core cycles after it,
 can meet the reset in the crossing. Each of them is either reported after the fabric leaves reset
 or lost. Every later event is reported.
@@ -421,6 +448,10 @@ Requests that meet
      - refused, register unchanged, REFUSED set
    * - W1C write to a sticky bit as its event arrives
      - the bit stays 1
+   * - W1C write to CORE_RESET while CORE_IN_RESET reads 1
+     - the bit stays 1
+   * - ``rst_n`` pulse shorter than an ``hclk`` cycle between two STATUS reads
+     - CORE_RESET reads 1 at the second read (1 GHz part, release 1.4)
    * - STATUS read as a command ends
      - BUSY at 0 implies that DONE and the command's SATURATED and DROPPED are visible
    * - core reset during a command, a kept READOUT included
@@ -443,3 +474,9 @@ Revisions
    * - 1.1
      - CTRL bit 2 KEEP: a READOUT with KEEP keeps the counts it sends (Counts, Readout stream,
        Commands); no other register, port or timing changes
+   * - 1.2, 1.3
+     - the 1 GHz part of release 1.1, without and with spare cells; the interface is that of 1.1
+       with ``clk`` at 1 GHz
+   * - 1.4
+     - 1 GHz part only: STATUS bit 7 CORE_RESET (Registers, Resets); no other register, port or
+       timing changes. STATUS bit 7 reads 0 on releases 1.0 to 1.3, and on the 900 MHz part

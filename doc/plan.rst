@@ -1297,3 +1297,196 @@ about 3.6 ps, which is the choice of the register that the port budgets refer to
 which times the routed layout, repaired hold only below 0 ps. The grade's ECO stage now keeps the
 10 ps margin of global route, which adds 529 ``BUFx2`` at scan and functional endpoints that
 routing left under 10 ps at FF (run spare-layout).
+
+Release 1.4: STATUS.CORE_RESET in the metal layers
+--------------------------------------------------
+
+Release 1.4 adds STATUS bit 7, CORE_RESET (*Henan-HIST interface*, Registers and Resets), to the
+1 GHz part as a change in the metal and via layers of release 1.3's routed layout. Every cell of the
+released layout, fill included, keeps its master, place and orientation. The RTL change is one
+``hclk`` register in the register slave and one more term in the read data of STATUS:
+
+- ``core_reset`` takes ``hresetn && (core_in_reset || (core_reset && !clear_7))`` at each ``hclk``
+  edge, where ``clear_7`` is a STATUS write with byte lane 0 and ``hwdata[7]`` at 1;
+- ``hrdata[7]`` takes ``core_reset`` in a read of STATUS, besides ``bin_count[7]`` in a read of
+  BIN_COUNT as before.
+
+Nets read
+~~~~~~~~~
+
+Each net that the change reads is found in the released routed netlist by a trace script
+(``eco/eco2/trace.py``) from its function over named registers and ports. The script searches
+forward from the registers' outputs and the ports through the combinational cells, evaluates each
+net it reaches over every input combination of the function's support with the cells' Liberty
+functions, and takes the net that carries exactly the function. A port is never taken, only what
+its input buffer drives (M-5). Register names are the RTL's; the netlist's registers give QN only,
+which the evaluation accounts for. The run on release 1.3's netlist (run eco2-plan) found one net
+for each function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - function (RTL registers and ports)
+     - net
+     - driver
+   * - status_lane0_write
+     - ``data_phase & hreadyout & data_write & data_register[1] & data_register[0] & data_lanes[0]``
+     - ``_18852_``
+     - ``AND3x1``
+   * - hwdata7
+     - ``hwdata[7]``
+     - ``net1573``
+     - input buffer ``BUFx4``
+   * - core_in_reset
+     - ``!(u_core_reset_seen.stage_two | (test_mode & rst_n)) | core_link_down |
+       !u_core_link_up_sync.stage_two | !u_core_ready_sync.stage_two``
+     - ``_08210_``
+     - ``OR2x2``
+   * - hresetn_n
+     - ``!hresetn``
+     - ``net342``
+     - ``INVx2``
+   * - read_select
+     - ``hresetn & data_phase & !hreadyout & !data_write``
+     - ``_08221_``
+     - ``AND3x1``
+   * - status_select
+     - ``data_register[1] & data_register[0]``
+     - ``_08213_``
+     - ``AND2x2``
+   * - hrdata7_d
+     - the net on ``hrdata[7]``'s D, checked to be ``read_select & !data_register[1] &
+       data_register[0] & bin_count[7]``
+     - ``_08237_``
+     - ``AND3x1``
+   * - core_reset_n
+     - the spare flop's QN, which also feeds the next scan input
+     - ``spare_south2_SDFHx1_0_qn``
+     - the spare flop
+
+The core-in-reset term carries the synchronized core reset after its ``test_mode`` bypass, as the
+RTL has it, so ``test_mode`` and ``rst_n`` are in its support (M-1). The three terms that the plan of
+the change expected to rebuild from QN registers where synthesis had left no net (the STATUS write
+decode, the read select and the four-term OR) are all nets of the released layout, so the change
+needs 5 logic spares and one flop, not 15 to 20.
+
+Gate table
+~~~~~~~~~~
+
+The committed table, ``eco/eco2/gates.tsv``, is what the layout stage reads. All spares come from
+island south2, whose cells lie 3 to 6 um above the register slave's. Distances are Manhattan between
+cell origins on the released layout: for an input, to the net's driver and to its nearest pin; for
+an output, to the farthest load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+     - output
+     - distances (um)
+   * - ``spare_south2_NAND2xp5_0``
+     - ``!(A & B)``
+     - A status_lane0_write, B hwdata7
+     - core_reset_keep (no clear of bit 7)
+     - A 8.9/8.0, B 7.1/7.1, Y 0.4
+   * - ``spare_south2_INVx1_0``
+     - ``!A``
+     - A core_reset_n
+     - core_reset_q (the bit)
+     - A 0.9/0.9, Y 3.0
+   * - ``spare_south2_AOI21xp5_0``
+     - ``!((A1 & A2) | B)``
+     - A1 core_reset_q, A2 core_reset_keep, B core_in_reset
+     - core_reset_next_n
+     - A1 2.8/0.3, A2 0.4/0.4, B 8.0/8.0, Y 0.2
+   * - ``spare_south2_NOR2xp33_0``
+     - ``!(A | B)``
+     - A core_reset_next_n, B hresetn_n
+     - core_reset_d
+     - A 0.2/0.2, B 12.9/8.3, Y 1.6
+   * - ``spare_south2_SDFHx1_0``
+     - register ``core_reset``
+     - D core_reset_d; CLK, SI and SE as released (``hclk`` leaf, chain 0 position 96)
+     - core_reset_n
+     - D 1.6/1.6
+   * - ``spare_south2_AO32x1_0``
+     - ``(A1 & A2 & A3) | (B1 & B2)``
+     - A1 read_select, A2 status_select, A3 core_reset_q, B1 and B2 hrdata7_d
+     - hrdata7_next, which ``hrdata[7]``'s D takes from hrdata7_d
+     - A1 8.2/8.2, A2 9.4/9.4, A3 3.0/0.3, B1 14.4/14.4, Y 8.4
+
+The trace script applies the table to a copy of the netlist and proves the flop's D net equal to
+the RTL's next state over its 15 inputs (the new register's state among them), and ``hrdata[7]``'s
+new D net equal to its next state over 8 inputs.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+Island south2 gives 5 of its 12 logic spares and its ``hclk`` flop, and keeps ``INVx1_1``,
+``BUFx2``, ``NAND2xp5_1``, ``NOR2xp33_1``, ``XOR2xp5``, ``OAI21xp5``, ``AOI22xp5`` and its ``clk``
+flop. Islands south1 and south3 stay whole, each with 12 logic spares, an ``hclk`` and a ``clk``
+flop. Measured from each island's centre, the nearest of the register slave's 81 registers is
+4.9 um from south2, 5.2 um from south1, 6.4 um from south3 and 15.3 um from south0, and half of
+them lie within 11.1, 18.8 and 15.6 um of south2, south1 and south3.
+
+Nets and bounds
+~~~~~~~~~~~~~~~
+
+The change touches 14 nets: the five new nets, the eight nets it reads (``hrdata7_d`` also loses
+``hrdata[7]``'s D), and south2's tie-low net, which loses the inputs and the flop D that come off
+it. Only these lose their wires and are routed again. The sign-off goals of the change are therefore
+0 cells added, removed, resized and moved, and at most 14 nets rerouted (M-3, M-4).
+
+Timing estimate
+~~~~~~~~~~~~~~~
+
+The estimate takes the latest arrival at SS and the earliest at FF of each net read, timed by
+``eco/eco2/estimate.tcl`` on the released database and parasitics, with one mode and one corner to
+a session, and adds the new gates at 60 ps each at SS and 8 ps each at FF (the released ``AND3x1``
+of the read select takes 63 to 93 ps at SS, and the ``AO331x1`` of DONE 17 ps at FF). The clock
+reaches the spare flop and ``hrdata[7]`` at 57 to 71 ps at SS and 34 to 41 ps at FF; ``hclk`` has a
+period of 2.5 ns with 75 ps of setup and 8 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup at SS, func
+     - hold at FF, func
+     - hold at FF, shift
+   * - ``hwdata[7]`` through NAND2, AOI21, NOR2 to the flop
+     - about +770 ps (1,488 ps at the buffer)
+     - about +22 ps (51 ps at the buffer)
+     - about +100 ps (131 ps at the buffer)
+   * - core_in_reset through AOI21, NOR2 to the flop
+     - about +2,010 ps
+     - about +50 ps
+     - about +50 ps
+   * - the flop's QN through INV, AOI21, NOR2 to itself
+     - about +2,100 ps
+     - about +44 ps
+     - about +44 ps
+   * - hresetn_n through NOR2 to the flop
+     - about +820 ps
+     - about +31 ps
+     - about +110 ps
+   * - read_select and the flop's QN through AO32 to ``hrdata[7]``
+     - about +730 ps (released +790.8 ps, one AO32 more)
+     - about +36 ps (released +54.2 ps)
+     - about +60 ps (released +60.3 ps)
+
+Shift mode times the D pins as well, with ``scan_en`` at 1 and inputs at 0 to 4 ns, and its setup
+slack is over 5 ns on every path. The worst new path is therefore hold at FF from ``hwdata[7]``, about
+12 ps above the released layout's worst hold (+9.8 ps), and no path needs a spare buffer for timing.
+
+Islands far from logic
+~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.3's routed layout, ``scripts/far_islands.py`` measures from each island's centre to the
+nearest logic cell. One island lies farther than 15 um from any: north0, at (6.56, 127.44) um, 17.7 um
+from the nearest logic cell, a repeater that north1 (6.6 um) shares, with 12 logic spares and 2
+flops. The other 53 islands have a logic cell within 5 um. north0 stays in release 1.4, whose base
+layers are frozen; the next full implementation places islands only where there are cells.
