@@ -136,13 +136,14 @@ doc/layout.png: $(PNR_DIR)/route.png
 
 # SIGNOFF_ARGS passes --record or --release to the sign-off runs. Release 1.0 is built and signed
 # off first, then the ECO on its routed database, then the 1 GHz grade, which starts from the ECO's
-# layout and abstract.
+# layout and abstract, and last the metal-only change on the grade's routed database.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory signoff-release
 	$(MAKE) --no-print-directory eco1-signoff
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory eco2-signoff
 	$(MAKE) --no-print-directory released-check
 
 # each rebuilt routed layout against the checksum of its released layout, so that a metal-only fix
@@ -170,8 +171,11 @@ grade-%:
 # functional ECO 2 on the grade's routed database, by the same rules in a folder of its own
 ECO2_MAKE = $(MAKE) --no-print-directory GRADE=eco/eco2/eco2.mk
 
+eco2-signoff:
+	$(ECO2_MAKE) signoff-eco2
+
 eco2-%:
 	$(ECO2_MAKE) $*
 
-.PHONY: synth equiv early bench ci signoff signoff-release released-check grade-signoff tools-present FORCE
+.PHONY: synth equiv early bench ci signoff signoff-release released-check grade-signoff eco2-signoff tools-present FORCE
 FORCE:

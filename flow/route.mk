@@ -25,11 +25,14 @@ ECO_SPEF ?=
 # options of the tree builder that are the router's own
 TREE_HOOK = tools/tree_hook.tcl
 
+# a metal-only change writes the final database by a stage of its own
+ifeq ($(METAL_ECO),)
 $(eval $(call route_stage,7_cts,cts,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC) $(TREE_HOOK),,TREE_HOOK=$(TREE_HOOK)))
 $(eval $(call route_stage,8_grt,global_route,$(PNR_DIR)/7_cts.odb $(PNR_SDC)))
 $(eval $(call route_stage,9_route,route,$(PNR_DIR)/8_grt.odb $(PNR_SDC)))
 $(eval $(call route_stage,10_eco,eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(ECO_SPEF),$(ECO_SPEF),ECO_SPEF=$(ECO_SPEF)))
 $(eval $(call route_stage,final,finish,$(PNR_DIR)/10_eco.odb $(PNR_SDC)))
+endif
 
 FINAL_DEF = $(PNR_DIR)/final.def
 FINAL_NETLIST = $(PNR_DIR)/final.v

@@ -8,6 +8,8 @@ build folder and the release's name; lines that start with '#' are comments.
   check_released.py --table runs/released.sha256
       reads every row, hashes the file at its path and fails on a missing file, a different
       checksum, a row it can't read or an empty table.
+  check_released.py --table FILE --release NAME
+      the same for the row of release NAME alone, which must be in the table.
   check_released.py --table FILE --write NAME=PATH [NAME=PATH ...] --source TEXT
       writes the table from the files given, with a header naming this script and TEXT.
 """
@@ -45,7 +47,7 @@ def write_table(table, entries, source):
     return 0
 
 
-def check_table(table):
+def check_table(table, release=None):
     failed = 0
     rows = 0
     with open(table) as handle:
@@ -60,8 +62,10 @@ def check_table(table):
                 print(f"fail row {number}: not 'sha256 path release': {text}")
                 failed += 1
                 continue
-            rows += 1
             expected, path, name = fields
+            if release is not None and name != release:
+                continue
+            rows += 1
             if not os.path.isfile(path):
                 print(f"fail {name}: {path} is missing")
                 failed += 1
@@ -73,7 +77,7 @@ def check_table(table):
             else:
                 print(f"pass {name}: {path} equals the released layout, sha256 {found[:16]}...")
     if rows == 0:
-        print(f"fail table: {table} lists no release")
+        print(f"fail table: {table} lists {'no release' if release is None else 'no release ' + release}")
         failed += 1
     print("RELEASED PASS" if failed == 0 else f"RELEASED FAIL: {failed} problems")
     return 0 if failed == 0 else 1
@@ -84,13 +88,14 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--write", nargs="+", metavar="NAME=PATH")
     parser.add_argument("--source", default="")
+    parser.add_argument("--release")
     args = parser.parse_args()
     if args.write:
         return write_table(args.table, args.write, args.source)
     if not os.path.isfile(args.table):
         print(f"RELEASED FAIL: table {args.table} is missing")
         return 1
-    return check_table(args.table)
+    return check_table(args.table, args.release)
 
 
 if __name__ == "__main__":

@@ -451,7 +451,7 @@ def check_mix(design, spares, islands, settings, report):
                  f"({' '.join(f'{k} {v}' for k, v in wanted.items())}), RVT")
 
 
-def check_ties(netlist, spares, islands, masters, report):
+def check_ties(netlist, spares, islands, masters, report, used=()):
     tie_nets, problems, tied = {}, [], 0
     for island in sorted(islands):
         lows = [name for name in islands[island] if spares[name][1] == TIE_LOW]
@@ -463,7 +463,7 @@ def check_ties(netlist, spares, islands, masters, report):
             problems.append(f"{island}: {lows[0]} output L is unconnected")
     for name in sorted(spares):
         island, kind, _ = spares[name]
-        if kind in (TIE_LOW, TIE_HIGH):
+        if kind in (TIE_LOW, TIE_HIGH) or name in used:
             continue
         master = masters[netlist.kind(name)]
         pins = ["D"] if kind == SPARE_FLOP else signal_pins(master, "INPUT")
@@ -475,16 +475,17 @@ def check_ties(netlist, spares, islands, masters, report):
                 problems.append(f"{name}/{pin} on {net or 'no net'}, not the tie-low net of {island}")
     if not tied and not problems:
         problems.append("no spare input to check")
-    report.check("tied inputs", problems, f"{tied} spare inputs (logic inputs and flop D) on their own island's "
+    unused = f" of the {len(spares) - len(used)} spares not in use" if used else ""
+    report.check("tied inputs", problems, f"{tied} spare inputs (logic inputs and flop D){unused} on their own island's "
                  f"tie-low net, {len(tie_nets)} tie-low nets")
     return tie_nets
 
 
-def check_outputs(netlist, spares, tie_nets, masters, report):
+def check_outputs(netlist, spares, tie_nets, masters, report, used=()):
     problems, open_count = [], 0
     for name in sorted(spares):
         island, kind, _ = spares[name]
-        if kind in (TIE_LOW, SPARE_FLOP):
+        if kind in (TIE_LOW, SPARE_FLOP) or name in used:
             continue
         for pin in signal_pins(masters[netlist.kind(name)], "OUTPUT"):
             net = netlist.net(name, pin)
@@ -503,7 +504,9 @@ def check_outputs(netlist, spares, tie_nets, masters, report):
             owner = spares.get(instance)
             if owner and owner[1] == TIE_LOW and pin == "L":
                 continue
-            if owner is None or owner[0] != island:
+            if instance in used:
+                problems.append(f"{island}: the tie-low net {net} still reaches {instance}/{pin}, a spare in use")
+            elif owner is None or owner[0] != island:
                 problems.append(f"{island}: the tie-low net {net} reaches {instance}/{pin}, not a spare of the island")
             elif owner[1] == SPARE_FLOP and pin != "D":
                 problems.append(f"{island}: the tie-low net {net} reaches the flop pin {instance}/{pin}")
@@ -513,6 +516,48 @@ def check_outputs(netlist, spares, tie_nets, masters, report):
         problems.append("no spare output to check")
     report.check("open outputs", problems, f"{open_count} logic and tie-high outputs open, "
                  f"{len(tie_nets)} tie-low nets reaching only their own island's spare inputs")
+
+
+def read_used(path):
+    # spares of a gate table: rows of kind gate or flop, the spare's name in the second column
+    used = []
+    with open_text(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 2:
+                raise InputError(f"{path} row {number}: fewer than two columns")
+            if fields[0] in ("gate", "flop"):
+                used.append(fields[1])
+    if not used:
+        raise InputError(f"{path} names no spare in use")
+    return used
+
+
+def check_used(netlist, spares, used, tie_nets, masters, report):
+    problems = []
+    for name in used:
+        if name not in spares:
+            problems.append(f"{name}: in the gate table but no spare of the layout")
+            continue
+        island, kind, _ = spares[name]
+        master = masters[netlist.kind(name)]
+        inputs = ["D"] if kind == SPARE_FLOP else signal_pins(master, "INPUT")
+        for pin in inputs:
+            net = netlist.net(name, pin)
+            if net is None:
+                problems.append(f"{name}/{pin} is unconnected")
+            elif net in tie_nets.values():
+                problems.append(f"{name}/{pin} is still on the tie-low net {net}")
+        outputs = ["QN"] if kind == SPARE_FLOP else signal_pins(master, "OUTPUT")
+        for pin in outputs:
+            net = netlist.net(name, pin)
+            others = [c for c in netlist.design.nets.get(net, []) if c != (name, pin)] if net else []
+            if not others:
+                problems.append(f"{name}/{pin} drives nothing")
+    report.check("used", problems, f"{len(used)} spares of the gate table in use, inputs off the tie-low nets "
+                 f"and outputs driving loads")
 
 
 def check_points(design, start, spares, report):
@@ -570,7 +615,7 @@ def island_centres(design, islands, masters):
     return centres
 
 
-def check_flops(netlist, spares, islands, centres, settings, masters, report):
+def check_flops(netlist, spares, islands, centres, settings, masters, report, used=()):
     reach = settings["spare_reach"]
     design = netlist.design
     hclk_points, registers, unplaced = register_points(netlist, masters, design.units)
@@ -614,7 +659,7 @@ def check_flops(netlist, spares, islands, centres, settings, masters, report):
             if port != SCAN_ENABLE or inversions % 2:
                 problems.append(f"{name}: SE traces to {port or stop}, with {inversions} inversions, not {SCAN_ENABLE}")
             stray = netlist.functional_loads(netlist.net(name, "QN"))
-            if stray:
+            if stray and name not in used:
                 problems.append(f"{name}: QN reaches {stray[0]}, which is not a scan input"
                                 + (f", and {len(stray) - 1} more" if len(stray) > 1 else ""))
     total = sum(1 for s in spares.values() if s[1] == SPARE_FLOP)
@@ -737,19 +782,53 @@ def check_reach(design, centres, settings, masters, report):
                  f"{', '.join(f'{r} {n}' for r, n in sorted(regions.items())) or 'none'}")
 
 
-def write_table(path, layout, netlist, spares, clocks, places):
+def read_arrivals(entries, spares):
+    # CORNER=FILE, each file a line 'name late_ps early_ps' for every spare flop
+    arrivals = []
+    flops = {name for name, (_, kind, _) in spares.items() if kind == SPARE_FLOP}
+    for entry in entries:
+        corner, sep, path = entry.partition("=")
+        if not sep:
+            raise InputError(f"--arrival {entry}: not CORNER=FILE")
+        values = {}
+        with open_text(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) != 3:
+                    raise InputError(f"{path} line {number}: not 'name late_ps early_ps'")
+                values[words[0]] = (float(words[1]), float(words[2]))
+        missing = sorted(flops - set(values))
+        if missing:
+            raise InputError(f"{path}: no clock arrival for {len(missing)} spare flops, such as {missing[0]}")
+        arrivals.append((corner, values))
+    return arrivals
+
+
+def write_table(path, layout, netlist, spares, clocks, places, used=None, arrivals=()):
     design = netlist.design
+    extra = ""
+    if used is not None:
+        extra += "\tuse"
+    extra += "".join(f"\tclock_{corner}_late_ps\tclock_{corner}_early_ps" for corner, _ in arrivals)
     lines = [f"# spare cells of {layout}, written by scripts/check_spares.py; x and y in um at the cell's origin,",
-             "# and for spare flops (SDFHx1, output QN only) the clock pin's net, chain and position (from scan_in, 0 first)",
-             "name\ttype\tclock\tisland\tx\ty\torientation\tclock_net\tchain\tposition"]
+             "# and for spare flops (SDFHx1, output QN only) the clock pin's net, chain and position (from scan_in, 0 first)"
+             + (", and the rising clock's latest and earliest arrival at the clock pin" if arrivals else ""),
+             "name\ttype\tclock\tisland\tx\ty\torientation\tclock_net\tchain\tposition" + extra]
     for name in sorted(spares, key=lambda n: (spares[n][0], spares[n][1], spares[n][2])):
         island, kind, _ = spares[name]
         at = design.components[name][2]
         x, y = (f"{um(v, design.units):.3f}" for v in at) if at else ("-", "-")
         chain, position = places.get(name, ("-", "-"))
         clock_net = (netlist.net(name, "CLK") or "-") if kind == SPARE_FLOP else "-"
-        lines.append(f"{name}\t{kind}\t{clocks.get(name, '-')}\t{island}\t{x}\t{y}\t"
-                     f"{design.components[name][3]}\t{clock_net}\t{chain}\t{position}")
+        row = (f"{name}\t{kind}\t{clocks.get(name, '-')}\t{island}\t{x}\t{y}\t"
+               f"{design.components[name][3]}\t{clock_net}\t{chain}\t{position}")
+        if used is not None:
+            row += "\tused" if name in used else "\tfree"
+        for _, values in arrivals:
+            row += "\t%.1f\t%.1f" % values[name] if name in values else "\t-\t-"
+        lines.append(row)
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -768,17 +847,22 @@ def run(args, report):
             raise InputError(f"{args.start}: {name} is of master {component[0]}, which no LEF defines")
 
     spares, unparsed = spares_of(design)
+    used = read_used(args.used) if args.used else []
+    arrivals = read_arrivals(args.arrival, spares) if args.arrival else []
     islands = check_islands(design, start, spares, unparsed, settings, masters, report)
     check_mix(design, spares, islands, settings, report)
-    tie_nets = check_ties(netlist, spares, islands, masters, report)
-    check_outputs(netlist, spares, tie_nets, masters, report)
+    tie_nets = check_ties(netlist, spares, islands, masters, report, used)
+    check_outputs(netlist, spares, tie_nets, masters, report, used)
+    if args.used:
+        check_used(netlist, spares, used, tie_nets, masters, report)
     check_points(design, start, spares, report)
     centres = island_centres(design, islands, masters)
-    clocks = check_flops(netlist, spares, islands, centres, settings, masters, report)
+    clocks = check_flops(netlist, spares, islands, centres, settings, masters, report, used)
     places = check_chains(netlist, spares, settings, report)
     check_reach(design, centres, settings, masters, report)
     if args.table:
-        write_table(args.table, args.def_file, netlist, spares, clocks, places)
+        write_table(args.table, args.def_file, netlist, spares, clocks, places,
+                    used if args.used else None, arrivals)
     return None
 
 
@@ -790,6 +874,9 @@ def main():
     parser.add_argument("--settings", action="append", required=True, help="Tcl settings file (repeat, later wins)")
     parser.add_argument("--report", help="report file")
     parser.add_argument("--table", help="spare table to write (tab-separated)")
+    parser.add_argument("--used", help="gate table of a metal-only change: its gate and flop rows name the spares in use")
+    parser.add_argument("--arrival", action="append", metavar="CORNER=FILE",
+                        help="clock arrival of every spare flop at a corner, for the table (repeat)")
     args = parser.parse_args()
 
     report = Report()

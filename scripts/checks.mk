@@ -154,6 +154,13 @@ checks-cases: $(SIM_CELLS)
 	      --report $(CASES_DIR)/spares_$${case%%:*}.rpt > /dev/null; \
 	  test $$? -eq 1 && grep -q "^FAIL $${case#*:}" $(CASES_DIR)/spares_$${case%%:*}.rpt || exit 1; \
 	done
+	$(PYTHON) scripts/check_spares.py --def tests/cases/spares/used_good.def $(SPARE_CASE_ARGS) \
+	    --used tests/cases/spares/used.tsv --report $(CASES_DIR)/spares_used_good.rpt > /dev/null
+	for case in used_tied:used unlisted_connected:tied; do \
+	  $(PYTHON) scripts/check_spares.py --def tests/cases/spares/$${case%%:*}.def $(SPARE_CASE_ARGS) \
+	      --used tests/cases/spares/used.tsv --report $(CASES_DIR)/spares_$${case%%:*}.rpt > /dev/null; \
+	  test $$? -eq 1 && grep -q "^FAIL $${case#*:}" $(CASES_DIR)/spares_$${case%%:*}.rpt || exit 1; \
+	done
 	$(PYTHON) scripts/compare_metal.py --start tests/cases/metal/start.def --changed tests/cases/metal/good.def \
 	    --report $(CASES_DIR)/metal_good.rpt > /dev/null
 	for case in moved_cell:cells added_cell:cells changed_grid:'supply nets'; do \
@@ -169,6 +176,10 @@ checks-cases: $(SIM_CELLS)
 	      > $(CASES_DIR)/released_$${case%%:*}.rpt; \
 	  test $$? -eq 1 && grep -q "^fail case: .*$${case#*:}" $(CASES_DIR)/released_$${case%%:*}.rpt || exit 1; \
 	done
+	$(PYTHON) scripts/check_released.py --table tests/cases/released/good.sha256 --release case \
+	    > $(CASES_DIR)/released_row.rpt
+	$(PYTHON) scripts/check_released.py --table tests/cases/released/good.sha256 --release other \
+	    > $(CASES_DIR)/released_no_row.rpt; test $$? -eq 1 && grep -q '^fail table: .*no release other' $(CASES_DIR)/released_no_row.rpt
 	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
 	    --lef tests/cases/abstract/clean.lef --report $(CASES_DIR)/abstract_clean.rpt
 	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
