@@ -135,57 +135,6 @@ spare-plan: $(PNR_DIR)/2_pdn.odb flow/spares.tcl flow/scan_swap.tcl scripts/spar
 
 .PHONY: spare-plan
 
-# trial metal-only change on the routed grade (review finding SP-7): the last flag qualified by the
-# valid flag, made from one island's spares (grade/trial.patch, grade/metal_trial.tcl). It changes
-# no release: the trial's layout, netlist and proofs stay in their own folder.
-TRIAL_DIR = $(BUILD)/trial
-TRIAL_PATCH = grade/trial.patch
-TRIAL_SRC = $(TRIAL_DIR)/src
-TRIAL_REFERENCE = $(TRIAL_DIR)/reference
-TRIAL_RTL := $(subst $(GRADE_SRC)/,$(TRIAL_SRC)/,$(RTL))
-TRIAL_EQUIV_RTL := $(subst $(REFERENCE_SRC)/,$(TRIAL_REFERENCE)/,$(EQUIV_RTL))
-$(eval $(call patched_copy,$(TRIAL_SRC),$(GRADE_PATCHES) $(TRIAL_PATCH)))
-$(eval $(call patched_copy,$(TRIAL_REFERENCE),$(REFERENCE_PATCHES) $(TRIAL_PATCH)))
-$(TRIAL_RTL): $(TRIAL_SRC)/applied
-$(TRIAL_EQUIV_RTL): $(TRIAL_REFERENCE)/applied
-
-# the change on the routed database
-TRIAL_INPUTS = $(PNR_DIR)/final.odb grade/metal_trial.tcl $(ROUTE_COMMON)
-
-$(TRIAL_DIR)/trial.sha256: $(TRIAL_INPUTS) FORCE
-	$(call stamp,$(TRIAL_INPUTS),$(ROUTER_VERSION) $(PNR_KIT))
-
-$(TRIAL_DIR)/trial.v: $(TRIAL_DIR)/trial.sha256
-	$(PNR_ENV) RESULTS_DIR=$(TRIAL_DIR) SHIFT_SDC_FILES=$(SHIFT_SDC) TRIAL_START=$(PNR_DIR)/final.odb \
-	    $(ROUTER) grade/metal_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 || { tail -n 20 $(TRIAL_DIR)/trial.log; exit 1; }
-	grep -h '^trial:\|^antenna\|$(ROUTER_SUMMARY)\|worst slack' $(TRIAL_DIR)/trial.log
-
-# base layers: cells, pins, rows and the supply grid as released
-$(TRIAL_DIR)/metal.passed: $(TRIAL_DIR)/trial.v $(FINAL_DEF) scripts/compare_metal.py
-	$(PYTHON) scripts/compare_metal.py --start $(FINAL_DEF) --changed $(TRIAL_DIR)/trial.def \
-	    --report $(TRIAL_DIR)/metal.rpt
-	touch $@
-
-# the changed RTL synthesized for the proof's hints, then the changed netlist proved equal to release
-# 1.1's RTL with the change; the released netlist against that RTL must be found different (exit 1)
-$(TRIAL_DIR)/synth/$(TOP).v: $(TRIAL_RTL) $(SDC_INPUTS) tools/synth.tcl
-	rm -rf $(TRIAL_DIR)/synth/stages
-	$(SYNTH_ENV) $(SYNTH) $(TRIAL_DIR)/synth $(TOP) $(FUNC_SDC) $(TRIAL_RTL) > $(TRIAL_DIR)/synth.log 2>&1 \
-	    || { tail -n 30 $(TRIAL_DIR)/synth.log; exit 1; }
-
-$(TRIAL_DIR)/equiv.passed: $(TRIAL_DIR)/trial.v $(TRIAL_DIR)/synth/$(TOP).v $(TRIAL_EQUIV_RTL) $(FINAL_NETLIST) tools/equiv.tcl
-	$(EQUIV) $(TOP) $(TRIAL_DIR)/trial.v $(TRIAL_DIR)/synth/stages $(TRIAL_DIR)/eq/run $(TRIAL_EQUIV_RTL) \
-	    > $(TRIAL_DIR)/equiv.log 2>&1 || { tail -n 20 $(TRIAL_DIR)/equiv.log; exit 1; }
-	grep -h '$(EQUIV_SUMMARY)' $(TRIAL_DIR)/equiv.log
-	$(EQUIV) $(TOP) $(FINAL_NETLIST) $(TRIAL_DIR)/synth/stages $(TRIAL_DIR)/eq_released/run $(TRIAL_EQUIV_RTL) \
-	    > $(TRIAL_DIR)/equiv_released.log 2>&1; test $$? -eq 1
-	grep -h '$(EQUIV_SUMMARY)' $(TRIAL_DIR)/equiv_released.log
-	touch $@
-
-metal-trial: $(TRIAL_DIR)/metal.passed $(TRIAL_DIR)/equiv.passed
-
-.PHONY: metal-trial
-
 # islands with no logic cell near them, on the routed grade
 far-islands: $(FINAL_DEF) scripts/far_islands.py
 	$(PYTHON) scripts/far_islands.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) \

@@ -161,15 +161,6 @@ checks-cases: $(SIM_CELLS)
 	      --used tests/cases/spares/used.tsv --report $(CASES_DIR)/spares_$${case%%:*}.rpt > /dev/null; \
 	  test $$? -eq 1 && grep -q "^FAIL $${case#*:}" $(CASES_DIR)/spares_$${case%%:*}.rpt || exit 1; \
 	done
-	$(PYTHON) scripts/compare_metal.py --start tests/cases/metal/start.def --changed tests/cases/metal/good.def \
-	    --report $(CASES_DIR)/metal_good.rpt > /dev/null
-	for case in moved_cell:cells added_cell:cells changed_grid:'supply nets'; do \
-	  $(PYTHON) scripts/compare_metal.py --start tests/cases/metal/start.def --changed tests/cases/metal/$${case%%:*}.def \
-	      --report $(CASES_DIR)/metal_$${case%%:*}.rpt > /dev/null; \
-	  test $$? -eq 1 && grep -q "^FAIL $${case#*:}:" $(CASES_DIR)/metal_$${case%%:*}.rpt || exit 1; \
-	done
-	$(PYTHON) scripts/compare_metal.py --start tests/cases/metal/start.def --changed tests/cases/metal/no_nets.def \
-	    --report $(CASES_DIR)/metal_no_nets.rpt > /dev/null; test $$? -eq 2 && grep -q '^METAL ERROR' $(CASES_DIR)/metal_no_nets.rpt
 	$(PYTHON) scripts/check_released.py --table tests/cases/released/good.sha256 > $(CASES_DIR)/released_good.rpt
 	for case in wrong:'has sha256' missing:'is missing'; do \
 	  $(PYTHON) scripts/check_released.py --table tests/cases/released/$${case%%:*}.sha256 \
