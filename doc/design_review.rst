@@ -642,3 +642,159 @@ Findings from reading release 1.2:
      - low
      - The release runs are made one after another.
      - run release-1.3
+
+STATUS.CORE_RESET in the metal layers (release 1.4)
+---------------------------------------------------
+
+The plan of the change was read against the requirements, the plan and the register slave before
+the gate table was written. Findings M-1 to M-5 were answered in the plan of the change, and N-1 to
+N-9 came from a second reading of its gate table, nets and estimate by a reviewer who had no part
+in it, given only the requirements, the plan of the change and the interface change. The same
+severity scale applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - M-1
+     - The core-reset term taken from the synchronizer's last register alone differs from the RTL
+       when ``test_mode`` and ``rst_n`` are 1 and the register is 0, so equivalence fails on the new
+       register.
+     - medium
+     - The term is the net that carries the RTL's whole function, the bypass included, found by its
+       function over ``test_mode``, ``rst_n`` and the four registers (``_08210_``).
+     - run eco2-plan (the trace's proof over 15 inputs); eqcheck and sign-off's equiv and rtl on
+       the changed layout (run eco2-signoff)
+   * - M-2
+     - A bench that checks only "1 after a reset, 0 after a clear" passes a clear that wins over the
+       event, a set from ``core_resetting`` alone and a next state without ``hresetn``.
+     - medium
+     - Directed cases of the bit in a new bench run (``+test=core_reset_flag``), the STATUS masks
+       taking in bit 7, and hand-made faults of the new logic.
+     - test: the new run; the faults' run (run eco2-faults)
+   * - M-3
+     - A net ceiling derived from "about eight gates" fails its own goal when the terms must be
+       rebuilt from QN-only registers.
+     - medium
+     - The gate table with each literal's polarity came first. Every term was found as a net of
+       the released layout, so the table has 5 logic spares and one flop and touches 14 nets, which
+       is the goal of sign-off's nets_rerouted.
+     - run eco2-plan; sign-off's goals (run eco2-signoff)
+   * - M-4
+     - The router moves wires of untouched nets, which the frozen clock tree item does not see.
+     - low
+     - Only the table's 14 nets lose their wires; every other net is held as routed, and
+       nets_rerouted must be at most 14. The rules and skew scripts run on the changed layout.
+     - sign-off's frozen and goals; the project's rules and skew checks (run eco2-signoff)
+   * - M-5
+     - A port read on its pin side adds an unbuffered load and wire at the pin and changes the
+       hand-off model's input capacitance.
+     - low
+     - Ports are read at their input buffer's output: ``hwdata[7]`` at ``input1573/Y`` and
+       ``hresetn`` inverted at ``rebuffer342/Y``.
+     - run eco2-plan; the model check on the changed part's hand-off views
+   * - N-1
+     - ``rst_n`` falls just before an ``hclk`` edge. The core-in-reset term rises through the
+       synchronizer's clear at any time, so the new flop can miss that edge or resolve late, and
+       "set at the first edge" is not guaranteed.
+     - medium
+     - The interface gives the first or second edge. The term stays 1 for at least two more edges,
+       so the bit is set at the latest by the second. The path is the core reset's assertion,
+       which sign-off's crossing table already covers (scheme reset from ``rst_n``), as for
+       ABORTED and CORE_IN_RESET.
+     - the new bench run's ``rst_n`` pulses; sign-off's crossings check
+   * - N-2
+     - At power-up with ``rst_n`` released long before ``hresetn``, the core has ended its clear
+       when the fabric leaves reset, so the bit stays 0, against "1 after power-up".
+     - medium
+     - The interface states the rule for both cases: 1 when the resets are released together, 0
+       when the core's clear ends while ``hresetn`` is still low, as after a fabric reset alone,
+       because no link term is set by ``hresetn``.
+     - the new bench run (power-up and fabric reset alone)
+   * - N-3
+     - The spare flop has no reset pin, so "0 while ``hresetn`` is low" holds only from the first
+       ``hclk`` edge of the reset.
+     - low
+     - The interface says "from the first rising edge of ``hclk`` at which ``hresetn`` is low", as
+       for every register of the fabric, whose reset is synchronous.
+     - the reset simulation of the copy and of the routed netlist
+   * - N-4
+     - A STATUS read loaded at the first edge of a core reset shows CORE_IN_RESET 1 with
+       CORE_RESET 0.
+     - low
+     - A row under Requests that meet states it. The read data takes the register, as for the
+       other sticky bits.
+     - the new bench run (the model compares every STATUS read)
+   * - N-5
+     - A spare flop on a gated ``hclk`` leaf would load only while the gate is open, and a core
+       reset during bus idle would be lost.
+     - low
+     - None needed: the spare check traces every spare flop's clock pin to ``hclk`` through buffers
+       and inverters alone and fails on a gate (its bad case ``gated_clock``), and
+       ``spare_south2_SDFHx1_0`` passes it on leaf ``clknet_leaf_3_hclk``.
+     - the spare check on the changed layout
+   * - N-6
+     - The plan's shift column gave the released +60 ps for the path into ``hrdata[7]``, but the new
+       path from the flop's QN is flop to flop and about +36 ps in either mode.
+     - low
+     - The estimate's shift column was corrected.
+     - hold at FF in shift in sign-off's slack check (run eco2-signoff)
+   * - N-7
+     - Routing the read nets again changes every other endpoint of those nets, and the scan path
+       from the spare flop's QN, which the estimate does not time.
+     - low
+     - Sign-off times every endpoint at SS and FF in both modes, with slew and capacitance, on the
+       changed layout, and the run record compares the worst paths with release 1.3.
+     - sign-off's slack and electrical checks; the before-and-after table (run eco2-signoff)
+   * - N-8
+     - No register of the changed netlist is named like the RTL's ``core_reset``, so a comparison by
+       names leaves it unpaired.
+     - low
+     - None needed in the plan: both comparisons pair registers by their behaviour. The spare flop
+       keeps its name, because a renamed instance would change the base layers' cell list.
+     - eqcheck on the changed netlist; sign-off's equiv and rtl (run eco2-signoff)
+   * - N-9
+     - Scan capture responses change at the spare flop and at ``hrdata[7]``, so test patterns made
+       on release 1.3 fail on release 1.4.
+     - low
+     - The plan and the integration notes say so. The project has no test pattern set; scan shift
+       is unchanged and simulated on the changed netlist.
+     - the scan shift simulation on the changed netlist
+
+Findings from reading release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - F-1
+     - ``scripts/compare_metal.py`` compares the base layers of a metal-only change, which sign-off's
+       frozen ``base_layers`` item already does.
+     - low
+     - The script, its cases and the trial target are retired; the trial's run record stays.
+     - sign-off's frozen check on the change (run eco2-signoff)
+   * - F-2
+     - The spare picture shows islands with no logic cell near them in the north row above the west
+       SRAM pair.
+     - low
+     - Measured on the released grade: one island, north0, lies over 15 um (17.7 um) from any logic
+       cell, with 12 logic spares and 2 flops; north1, north3 and north2 have 84, 151 and 231 logic
+       cells within 15 um, against 500 to 950 in the middle rows. They stay in release 1.4, and the
+       next full implementation places islands only where there are cells.
+     - ``make grade-far-islands`` (run eco2-plan)
+   * - F-3
+     - The spare table gives no clock arrival times (SP-11).
+     - low
+     - The change's spare table gives each spare flop's latest and earliest rising clock arrival at
+       SS and at FF, timed one corner to a session, and marks the spares in use.
+     - the spare check's table in the change's hand-off folder

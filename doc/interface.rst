@@ -383,15 +383,23 @@ alone can miss. Its value after each reset is:
 
    * - reset
      - CORE_RESET
-   * - power-up, both resets
-     - 0 while ``hresetn`` is low, then 1 from the first ``hclk`` cycle after it, because the core is
-       still in reset or in its clear of all bins
+   * - power-up, both resets released together
+     - 0 from the first rising edge of ``hclk`` at which ``hresetn`` is low, then 1 from the first
+       edge after ``hresetn`` rises, because the core is still in reset or in its clear of all bins
+   * - power-up with ``rst_n`` released so early that the core's clear of all bins ends while
+       ``hresetn`` is still low
+     - 0, as after a fabric reset alone, because CORE_IN_RESET never reads 1 after the fabric leaves
+       reset
    * - core reset alone, of any length
-     - set at the first rising edge of ``hclk`` after ``rst_n`` falls, and 1 until a write of 1 after
-       the clear of all bins has ended
+     - set at the first or second rising edge of ``hclk`` after ``rst_n`` falls, and 1 until a write
+       of 1 after the clear of all bins has ended
    * - fabric reset alone
-     - 0 from the first cycle of the reset, and 0 through the channel restart that follows, because
-       CORE_IN_RESET follows the core alone
+     - 0 from the first rising edge of ``hclk`` at which ``hresetn`` is low, and 0 through the channel
+       restart that follows, because CORE_IN_RESET follows the core alone
+
+``rst_n`` falls at any time against ``hclk``, and the fabric takes the start of a core reset at an
+``hclk`` edge, so the edge that sets CORE_RESET is the first or the second after ``rst_n`` falls.
+CORE_IN_RESET then reads 1 for at least two more edges, so no core reset is missed.
 
 Status events that the core raised before ``hresetn`` fell, or within a few core cycles after it,
 can meet the reset in the crossing. Each of them is either reported after the fabric leaves reset
@@ -452,6 +460,9 @@ Requests that meet
      - the bit stays 1
    * - ``rst_n`` pulse shorter than an ``hclk`` cycle between two STATUS reads
      - CORE_RESET reads 1 at the second read (1 GHz part, release 1.4)
+   * - STATUS read in the first cycle of a core reset
+     - CORE_IN_RESET can read 1 with CORE_RESET still 0, because the bit is set at the edge that loads
+       the read data; the next read shows CORE_RESET at 1
    * - STATUS read as a command ends
      - BUSY at 0 implies that DONE and the command's SATURATED and DROPPED are visible
    * - core reset during a command, a kept READOUT included

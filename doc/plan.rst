@@ -1476,7 +1476,7 @@ period of 2.5 ns with 75 ps of setup and 8 ps of hold uncertainty.
    * - read_select and the flop's QN through AO32 to ``hrdata[7]``
      - about +730 ps (released +790.8 ps, one AO32 more)
      - about +36 ps (released +54.2 ps)
-     - about +60 ps (released +60.3 ps)
+     - about +36 ps (the flop's QN, as in func)
 
 Shift mode times the D pins as well, with ``scan_en`` at 1 and inputs at 0 to 4 ns, and its setup
 slack is over 5 ns on every path. The worst new path is therefore hold at FF from ``hwdata[7]``, about
@@ -1488,5 +1488,12 @@ Islands far from logic
 On release 1.3's routed layout, ``scripts/far_islands.py`` measures from each island's centre to the
 nearest logic cell. One island lies farther than 15 um from any: north0, at (6.56, 127.44) um, 17.7 um
 from the nearest logic cell, a repeater that north1 (6.6 um) shares, with 12 logic spares and 2
-flops. The other 53 islands have a logic cell within 5 um. north0 stays in release 1.4, whose base
-layers are frozen; the next full implementation places islands only where there are cells.
+flops. The other 53 islands have a logic cell within 5 um. Counted within 15 um of each centre,
+north0 has no logic cell, north1 84, north3 151 and north2 231, where the islands of the middle
+rows have 500 to 950. The north row above the west SRAM pair is therefore thinly served, and north0
+serves nothing. It stays in release 1.4, whose base layers are frozen, and the next full
+implementation places islands only where there are cells.
+
+Test patterns change at two flops: the spare flop now captures CORE_RESET's next state instead of
+0, and ``hrdata[7]`` captures its new term. Scan shift is unchanged, because the spare flop's QN
+already fed the next scan input, and the scan shift simulation runs on the changed netlist.

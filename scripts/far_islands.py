@@ -40,8 +40,10 @@ def main():
         cells.append((name, check_spares.centre(component, masters, design.units)))
 
     far = []
+    within = {}
     for island, (x, y) in sorted(centres.items()):
         distance, nearest = min((abs(x - p[0]) + abs(y - p[1]), n) for n, p in cells)
+        within[island] = sum(1 for _, p in cells if abs(x - p[0]) + abs(y - p[1]) <= args.bound)
         if distance > args.bound:
             kinds = [spares[n][1] for n in islands[island]]
             logic = sum(1 for k in kinds if k not in (check_spares.TIE_LOW, check_spares.TIE_HIGH, check_spares.SPARE_FLOP))
@@ -51,6 +53,8 @@ def main():
     for island, x, y, distance, nearest, logic, flops in far:
         print(f"  {island} at ({x:.2f}, {y:.2f}): {distance:.2f} um to {nearest}; {logic} logic spares, {flops} flops")
     print(f"{len(far)} islands, {sum(f[5] for f in far)} logic spares and {sum(f[6] for f in far)} spare flops")
+    fewest = sorted(within.items(), key=lambda item: (item[1], item[0]))[:6]
+    print(f"fewest logic cells within {args.bound:g} um: " + ", ".join(f"{island} {count}" for island, count in fewest))
     return 0
 
 
