@@ -29,6 +29,30 @@ regsub {,\s*scan_out\s*} $header {} header
 regsub {\(\s*scan_out\s*,} $header {(} header
 set body [string range $text $header_end+1 end]
 regsub {\n\s*output\s*(\[7:0\])\s*scan_out\s*;} $body "\n  wire \\1 scan_out;" body
+# a spare register that a metal-only change made into a register of the RTL takes, in this copy
+# alone, the name that synthesis gave that register, because the search pairs new registers by
+# name (EQUIV_RENAME: INSTANCE=REGISTER ..., names looked up in EQUIV_SYNTH_NETLIST)
+if {[info exists ::env(EQUIV_RENAME)] && [string trim $::env(EQUIV_RENAME)] ne ""} {
+    set words [regexp -all -inline {\S+} [read [open $::env(EQUIV_SYNTH_NETLIST)]]]
+    foreach pair $::env(EQUIV_RENAME) {
+        lassign [split $pair =] instance register
+        set names [lsearch -all -inline -glob $words [string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} "\\$register\$"]*]
+        if {[llength $names] != 1} {
+            puts stderr "equivalence: register $register has [llength $names] instances in $::env(EQUIV_SYNTH_NETLIST)"
+            exit 4
+        }
+        set name [lindex $names 0]
+        set old " $instance ("
+        set count [llength [regexp -all -inline -indices -- [string map {( \\( . \\.} $old] $body]]
+        if {$count != 1} {
+            puts stderr "equivalence: instance $instance appears $count times in $netlist"
+            exit 4
+        }
+        set body [string map [list $old " $name  ("] $body]
+        puts "equivalence: $instance named $name in the proof's copy of the netlist"
+    }
+}
+
 set out [open $work/in/net.v w]
 puts -nonewline $out $header$body
 close $out
