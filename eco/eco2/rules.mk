@@ -44,28 +44,31 @@ $(FINAL_DEF): $(PNR_DIR)/final.odb
 
 eco-layout: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 
-# the routed netlist against the copy's rtl, and the released netlist against it, which must differ
+# the routed netlist against the copy's rtl, and the released netlist against it, which must differ.
+# The gate table's spare flops are paired with their RTL registers by name in the proof's copy.
+EQUIV_PAIRS := $(shell awk -F'\t' '$$1 == "flop" { printf "%s=%s ", $$2, $$4 }' $(ECO2_TABLE))
+EQUIV_NAMES = EQUIV_RENAME="$(EQUIV_PAIRS)" EQUIV_SYNTH_NETLIST=$(SYNTH_NETLIST)
 ROUTED_EQUIV_DIR = $(BUILD)/eq_routed
 RELEASED_EQUIV_DIR = $(BUILD)/eq_released
-ROUTED_EQUIV_INPUTS = $(DESIGN) $(EQUIV_RTL) $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl
-RELEASED_EQUIV_INPUTS = $(DESIGN) $(EQUIV_RTL) $(GRADE_PNR)/final.v $(SYNTH_NETLIST) tools/equiv.tcl
+ROUTED_EQUIV_INPUTS = $(DESIGN) $(EQUIV_RTL) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(ECO2_TABLE) tools/equiv.tcl
+RELEASED_EQUIV_INPUTS = $(DESIGN) $(EQUIV_RTL) $(GRADE_PNR)/final.v $(SYNTH_NETLIST) $(ECO2_TABLE) tools/equiv.tcl
 
 $(ROUTED_EQUIV_DIR)/inputs.sha256: $(ROUTED_EQUIV_INPUTS) FORCE
 	$(call stamp,$(ROUTED_EQUIV_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
 
 $(ROUTED_EQUIV_DIR)/passed: $(ROUTED_EQUIV_DIR)/inputs.sha256
-	$(EQUIV) $(TOP) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(ROUTED_EQUIV_DIR)/run $(EQUIV_RTL) \
+	$(EQUIV_NAMES) $(EQUIV) $(TOP) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(ROUTED_EQUIV_DIR)/run $(EQUIV_RTL) \
 	    > $(ROUTED_EQUIV_DIR)/equiv.log 2>&1 || { tail -n 20 $(ROUTED_EQUIV_DIR)/equiv.log; exit 1; }
-	grep -h '$(EQUIV_SUMMARY)' $(ROUTED_EQUIV_DIR)/equiv.log
+	grep -h '^equivalence: \|$(EQUIV_SUMMARY)' $(ROUTED_EQUIV_DIR)/equiv.log
 	cp $< $@
 
 $(RELEASED_EQUIV_DIR)/inputs.sha256: $(RELEASED_EQUIV_INPUTS) FORCE
 	$(call stamp,$(RELEASED_EQUIV_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
 
 $(RELEASED_EQUIV_DIR)/differs: $(RELEASED_EQUIV_DIR)/inputs.sha256
-	$(EQUIV) $(TOP) $(GRADE_PNR)/final.v $(SYNTH_DIR)/stages $(RELEASED_EQUIV_DIR)/run $(EQUIV_RTL) \
+	$(EQUIV_NAMES) $(EQUIV) $(TOP) $(GRADE_PNR)/final.v $(SYNTH_DIR)/stages $(RELEASED_EQUIV_DIR)/run $(EQUIV_RTL) \
 	    > $(RELEASED_EQUIV_DIR)/equiv.log 2>&1; test $$? -eq 1 || { tail -n 20 $(RELEASED_EQUIV_DIR)/equiv.log; exit 1; }
-	grep -h '$(EQUIV_SUMMARY)' $(RELEASED_EQUIV_DIR)/equiv.log
+	grep -h '^equivalence: \|$(EQUIV_SUMMARY)' $(RELEASED_EQUIV_DIR)/equiv.log
 	cp $< $@
 
 equiv-routed: $(ROUTED_EQUIV_DIR)/passed
