@@ -1,0 +1,12 @@
+set only when a STATUS read sees CORE_IN_RESET
+--- a/rtl/hist_regs.v
++++ b/rtl/hist_regs.v
+@@ -211,7 +211,7 @@
+     if (!hresetn) begin
+       core_reset <= 1'b0;
+     end else begin
+-      core_reset <= (core_reset && !clear_core_reset) || core_in_reset;
++      core_reset <= (core_reset && !clear_core_reset) || (core_in_reset && data_phase && !hreadyout && !data_write && data_register == STATUS);
+     end
+   end
+ 
