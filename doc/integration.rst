@@ -633,3 +633,28 @@ The chains are stitched anew and hold the spare flops: 8 chains of 800 or 801 fl
 all) with one lockup latch, so a load takes 801 shift cycles, and the test patterns of release
 1.2 must be generated again from the grade's netlist. The grade's views are in
 ``build/1ghz/handoff/``, with the same files and checks as release 1.2's and the spare table.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1 GHz part of release 1.3 with STATUS bit 7, CORE_RESET (*Henan-HIST
+interface*, Registers and Resets), made in the metal and via layers of release 1.3's routed layout.
+Every cell, place and fill cell of release 1.3 stays, and nothing changes at the boundary: ports,
+pin shapes and order, outline, M9 supply straps, port budgets, modes, clock trees and insertion
+delays are those of release 1.3 (sign-off's frozen check against release 1.3's routed DEF, and the
+abstract compared with release 1.3's in size, pins and M9 shapes). The DSP core takes it in place
+of release 1.3.
+
+A driver clears CORE_RESET at start-up, once CORE_IN_RESET reads 0, by writing 0x80 to STATUS
+(a word write, or a byte write at offset 0x0C). From then on the bit at 1 means that a core reset
+has cleared the counts since the last clear, even one that ended between two reads. After a
+power-up with both resets released together it reads 1. The 900 MHz part (releases 1.0 and 1.1)
+and releases 1.2 and 1.3 read 0 in that bit, so a driver that serves both parts can take 0 as no
+news and must not count on the bit there.
+
+The change uses five logic spares and the ``hclk`` spare flop of island south2. The spare table
+in ``build/1ghz_eco2/handoff/spares.tsv`` marks them ``used`` and gives, for every spare flop, the
+latest and earliest rising clock arrival at its clock pin at SS and FF, for the team that makes the
+next change. The hand-off folder holds the same files and checks as release 1.3's, written from the
+changed layout. Scan shift is unchanged, but the capture responses of two flops change (the spare
+flop and ``hrdata[7]``), so test patterns must be generated again from release 1.4's netlist.

@@ -430,3 +430,32 @@ sums differ from the model's. The survivors are the four of release 1.1's draw t
 (6, 24, 99 and 109 in this draw, mutants 5, 23, 99 and 108 above), so no mutant survives in the
 grade's new logic. Equivalence of the grade's netlists with release 1.1's RTL covers the adder as
 a whole.
+
+STATUS.CORE_RESET (release 1.4)
+-------------------------------
+
+The copy of release 1.4 runs the grade's bench with bit 7 in the model and in every STATUS check:
+the model sets CORE_RESET in each ``hclk`` cycle in which its CORE_IN_RESET is 1, clears it on a
+lane 0 write with bit 7 set unless the event comes in the same cycle, and clears it on
+``hresetn``, and the check of unused bits starts at bit 8. A new run, ``core_reset_flag``, drives
+the cases of review finding M-2, each judged at a port:
+
+- the bit after power-up, shown in STATUS alone, and 0 after a W1C by word and by byte;
+- writes that miss lane 0 bit 7 (0x80 at offset 0x0D, bytes 2 and 3, a W1C of every other bit),
+  which leave the bit set;
+- CONFIG, BIN_COUNT at 128 and CTRL read with the bit at 1, none of which shows it;
+- a core reset, a read after it ends, and a W1C late in the clear of all bins while CORE_IN_RESET
+  still reads 1, which leaves the bit at 1;
+- W1C and read back to back at every third ``hclk`` edge through a core reset from three starting
+  edges, so that one W1C lands on the last edge that sees CORE_IN_RESET;
+- a fabric reset alone with the bit at 1, with reads through the channel restart (0 throughout),
+  and a fabric reset during a core reset (1 on the first read after ``hresetn``);
+- ``rst_n`` pulses shorter than an ``hclk`` cycle between two reads, and reads back to back while
+  ``rst_n`` falls at two phases of ``hclk``.
+
+Sign-off allows twelve runs, so the copy's design file leaves out the grade's second seed of
+reset_core for the new run. The twelve runs pass with 100% line and branch coverage, the
+throughput run gives 8 increments per cycle, and the mutant draw catches 28 of 30 and 18 of 20
+with the grade's survivors, none of them in the new lines. Fourteen hand-made faults of the new
+logic, among them the three wrong versions of M-2, each fail the bench, four of them only in the
+new run (run eco2-faults).
