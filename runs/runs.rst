@@ -400,3 +400,34 @@ spare-layout).
      - 0
      - unchanged
      - none added, removed or moved
+   * - `eco2-plan <eco2-plan.rst>`_
+     - 7e3a318
+     - trace of the gate table's nets and timing estimate on the released grade (no layout change)
+     - +22 estimated (hold at FF, new path)
+     - 
+     - 
+     - 
+     - 
+     - unchanged
+     - 5 logic spares and 1 flop to be used
+   * - `eco2-layout <eco2-layout.rst>`_
+     - ff9cb78
+     - metal-only change on the released grade's routed database, GDS, project's checks, sign-off's
+       frozen check (pass) and layout checks
+     - +99.3 (flow), +104.3 (sign-off)
+     - 0
+     - +10.2 (flow), +9.8 (sign-off)
+     - none (14 nets routed again)
+     - 0
+     - unchanged
+     - none added, removed, resized or moved
+   * - `eco2-faults <eco2-faults.rst>`_
+     - b6d9b55
+     - 14 hand-made faults of the new logic in the four-state simulator (all caught)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
