@@ -709,13 +709,17 @@ severity scale applies.
        ABORTED and CORE_IN_RESET.
      - the new bench run's ``rst_n`` pulses; sign-off's crossings check
    * - N-2
-     - At power-up with ``rst_n`` released long before ``hresetn``, the core has ended its clear
-       when the fabric leaves reset, so the bit stays 0, against "1 after power-up".
+     - At power-up with ``rst_n`` released long before ``hresetn``, the core may have ended its
+       clear when the fabric leaves reset, so the bit would stay 0, against "1 after power-up".
      - medium
-     - The interface states the rule for both cases: 1 when the resets are released together, 0
-       when the core's clear ends while ``hresetn`` is still low, as after a fabric reset alone,
-       because no link term is set by ``hresetn``.
-     - the new bench run (power-up and fabric reset alone)
+     - None needed in the design: the core's channel start after its reset waits for the fabric's
+       answer, which ``hresetn`` holds at 0, so CORE_IN_RESET reads 1 after ``hresetn`` rises until
+       the channel is up, and the bit is set after every power-up. A first answer in the interface
+       gave 0 for that order; a scratch run of the bench with ``hresetn`` low for 200 ``hclk`` cycles
+       and ``rst_n`` released at 23 ns read STATUS 0x82 8 ns after ``hresetn`` rose, and the
+       interface now gives 1 for either order.
+     - that scratch run (run eco2-faults); the new bench run covers power-up with the resets
+       released together and a fabric reset alone
    * - N-3
      - The spare flop has no reset pin, so "0 while ``hresetn`` is low" holds only from the first
        ``hclk`` edge of the reset.

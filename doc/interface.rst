@@ -383,13 +383,11 @@ alone can miss. Its value after each reset is:
 
    * - reset
      - CORE_RESET
-   * - power-up, both resets released together
+   * - power-up, in either order of the two resets' release
      - 0 from the first rising edge of ``hclk`` at which ``hresetn`` is low, then 1 from the first
-       edge after ``hresetn`` rises, because the core is still in reset or in its clear of all bins
-   * - power-up with ``rst_n`` released so early that the core's clear of all bins ends while
-       ``hresetn`` is still low
-     - 0, as after a fabric reset alone, because CORE_IN_RESET never reads 1 after the fabric leaves
-       reset
+       edge after ``hresetn`` rises: the core's channel start after its reset waits for the fabric, so
+       CORE_IN_RESET reads 1 after ``hresetn`` rises until the channel is up, even where the core's
+       clear of all bins ended while ``hresetn`` was low
    * - core reset alone, of any length
      - set at the first or second rising edge of ``hclk`` after ``rst_n`` falls, and 1 until a write
        of 1 after the clear of all bins has ended

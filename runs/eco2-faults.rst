@@ -59,7 +59,8 @@ with six runs side by side.
    * - f09
      - set from CORE_IN_RESET of the cycle before
      - 1
-     - core_reset_flag, a W1C in the last cycle of CORE_IN_RESET left the bit clear
+     - core_reset_flag, ``2 W1C of CORE_RESET in the last cycle of CORE_IN_RESET left it set,
+       expected 1`` at 2,077.6 ns
    * - f10
      - set only when a STATUS read sees CORE_IN_RESET
      - 13
@@ -85,6 +86,16 @@ Every fault fails at least one run. Four of them (f01, f02, f07 and f09) fail on
 the grade's twelve runs with bit 7 in their STATUS checks would not have caught them. The copy's
 design file keeps sign-off's limit of twelve runs by leaving out the grade's second seed of
 reset_core, which this script still runs.
+
+A second run of the same faults, by the script's author on a bench whose check window for the
+setting edge is one ``hclk`` period wider (the interface allows the first or the second edge after
+``rst_n`` falls; that bench is not committed), gave the same verdicts, and in Verilator 5.046 (C++
+at -O0) the copy without a fault passed the thirteen runs in 26.0 s and f01, f02, f07 and f09
+failed the new run with the same first messages. A scratch run of that bench with ``hresetn`` low
+for 200 ``hclk`` cycles and ``rst_n`` released at 23 ns read STATUS 0x82 8 ns after ``hresetn``
+rose, so CORE_RESET is set after such a power-up too (review finding N-2); the bench's window for
+CORE_IN_RESET does not model that order and failed there for both bits, and no committed run holds
+``hresetn`` that long.
 
 Not run in this record: the faults in Verilator, which sign-off's bench uses (it runs the copy
 without a fault in CI), other seeds, and gate-level runs of the faults.
