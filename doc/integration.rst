@@ -647,8 +647,8 @@ of release 1.3.
 
 A driver clears CORE_RESET at start-up, once CORE_IN_RESET reads 0, by writing 0x80 to STATUS
 (a word write, or a byte write at offset 0x0C). From then on the bit at 1 means that a core reset
-has cleared the counts since the last clear, even one that ended between two reads. After a
-power-up with both resets released together it reads 1. The 900 MHz part (releases 1.0 and 1.1)
+has cleared the counts since the last clear, even one that ended between two reads. After every
+power-up it reads 1. The 900 MHz part (releases 1.0 and 1.1)
 and releases 1.2 and 1.3 read 0 in that bit, so a driver that serves both parts can take 0 as no
 news and must not count on the bit there.
 

@@ -85,12 +85,12 @@ $(VIEWS_DIR)/abstract_reference.passed: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DEF) $
 abstract-reference: $(VIEWS_DIR)/abstract_reference.passed
 
 # floorplan and scan targets on the changed layout, against the grade's scan-mapped floorplan
-$(PNR_DIR)/floorplan_check.passed: $(GRADE_PNR)/3_scan_swap.def $(FINAL_DEF) flow/settings.tcl scripts/check_floorplan
+$(PNR_DIR)/floorplan_eco.passed: $(GRADE_PNR)/3_scan_swap.def $(FINAL_DEF) flow/settings.tcl scripts/check_floorplan
 	python3 scripts/check_floorplan --start $(GRADE_PNR)/3_scan_swap.def --placed $(FINAL_DEF) \
-	    --settings flow/settings.tcl $(FLOORPLAN_CHECK_KIT) --report $(PNR_DIR)/floorplan_check.rpt
+	    --settings flow/settings.tcl $(FLOORPLAN_CHECK_KIT) --report $(PNR_DIR)/floorplan_eco.rpt
 	touch $@
 
-eco-check-floorplan: $(PNR_DIR)/floorplan_check.passed
+eco-check-floorplan: $(PNR_DIR)/floorplan_eco.passed
 
 # the clock's arrival at every spare flop, one corner to a session
 SPARE_CLOCK_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef scripts/spare_clocks.tcl flow/corners.tcl

@@ -2,7 +2,6 @@
 # usage: eco/eco2/run_faults.sh SCRATCH_FOLDER
 set -u
 
-SIMULATOR=${SIMULATOR:-poppy}
 JOBS=${JOBS:-3}
 
 if [ $# -ne 1 ]; then
@@ -37,7 +36,7 @@ build() {
 simulate() {
   local copy=$1
   local index=$2
-  (cd "$copy" && timeout 300 $SIMULATOR sim -f files.f --top henan_hist_tb --seed 1 --threads 4 ${runs[$index]} \
+  (cd "$copy" && timeout 300 "$root/tools/simulate_bench.sh" files.f henan_hist_tb ${runs[$index]} \
     > "run$index.log" 2>&1)
   echo $? > "$copy/run$index.rc"
 }
@@ -79,11 +78,13 @@ judge() {
 
 status=0
 if ! judge clean "" "no fault" || [ ${#failed[@]} -gt 0 ]; then
+  echo "clean: the copy without a fault fails"
   status=1
 fi
 for fault in eco/eco2/faults/f*.patch; do
   name=$(basename "$fault" .patch)
   if ! judge "$name" "$fault" "$(head -n 1 "$fault")" || [ ${#failed[@]} -eq 0 ]; then
+    echo "$name: survives"
     status=1
   fi
 done
