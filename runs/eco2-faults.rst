@@ -82,6 +82,11 @@ with six runs side by side.
      - 2
      - ahb, ``register 2 read 00000080, expected 00000000``
 
+After the simulator's command line moved into ``tools/`` (commit 51499bd), the script gave the
+same verdicts in 41 s with four runs side by side. In a scratch clone with one inert fault (a
+comment line, ``f99-inert``) in place of the fourteen, it printed ``f99-inert: survives`` and
+exited 1, as it must for a fault that no run shows.
+
 Every fault fails at least one run. Four of them (f01, f02, f07 and f09) fail only the new run, so
 the grade's twelve runs with bit 7 in their STATUS checks would not have caught them. The copy's
 design file keeps sign-off's limit of twelve runs by leaving out the grade's second seed of
