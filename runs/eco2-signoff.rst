@@ -26,10 +26,10 @@ run eco2-layout (sha256 d51e47f7...).
    * - signal nets, wire length, vias
      - 25,474, 154,338 um, 237,742
      - 25,479, 154,409 um, 237,785
-   * - setup at SS, func and shift
+   * - setup of register paths at SS, func and shift
      - +104.3 ps, +4,824 ps
      - +104.3 ps, +4,824 ps
-   * - setup at FF, func and shift
+   * - setup of register paths at FF, func and shift
      - +311.6 ps, +4,876 ps
      - +311.6 ps, +4,876 ps
    * - hold at SS, func and shift
