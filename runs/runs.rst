@@ -431,3 +431,24 @@ spare-layout).
      - 
      - 
      - 
+   * - `eco2-signoff <eco2-signoff.rst>`_
+     - b6d9b55
+     - release 1.3 against release 1.4, from the sign-off reports of run release-1.4 (both PASS)
+     - +104.3 and +104.3 (sign-off)
+     - 0
+     - +9.8 and +9.8 (sign-off)
+     - none (14 nets routed again)
+     - 0 (sign-off drc)
+     - 54.4% and 54.4%
+     - 24,824 placed in both
+   * - `release-1.4 <release-1.4.rst>`_
+     - b6d9b55
+     - the four configurations from a clean checkout, full sign-off with ``--record`` (PASS),
+       ``--release`` one after another (PASS) and own scripts (pass)
+     - +80.1, +80.5, +104.3 and +104.3 (sign-off)
+     - 0
+     - +8.2, +8.2, +9.8 and +9.8 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 52%, 52%, 54.4% and 54.4%
+     - 17,823, 18,034, 18,560 and 18,533 synthesized

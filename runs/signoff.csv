@@ -31,6 +31,22 @@ henan_hist_1ghz,setup_slack_ns,0.104274
 henan_hist_1ghz,synth_cells,18560
 henan_hist_1ghz,timed_endpoints,28312
 henan_hist_1ghz,wire_length_um,154338
+henan_hist_1ghz_eco2,bench_cycles,2167
+henan_hist_1ghz_eco2,bench_increments_per_cycle,8
+henan_hist_1ghz_eco2,cell_area_um2,4066.83
+henan_hist_1ghz_eco2,core_area_um2,11776.1
+henan_hist_1ghz_eco2,die_area_um2,12259.6
+henan_hist_1ghz_eco2,excepted_endpoints,724
+henan_hist_1ghz_eco2,exceptions,12
+henan_hist_1ghz_eco2,hold_slack_ns,0.009808
+henan_hist_1ghz_eco2,increments_per_ns,8
+henan_hist_1ghz_eco2,max_delays_ns,11
+henan_hist_1ghz_eco2,period_ns,1
+henan_hist_1ghz_eco2,power_mw,81.8491
+henan_hist_1ghz_eco2,setup_slack_ns,0.104274
+henan_hist_1ghz_eco2,synth_cells,18533
+henan_hist_1ghz_eco2,timed_endpoints,28314
+henan_hist_1ghz_eco2,wire_length_um,154409
 henan_hist_eco1,bench_cycles,2169
 henan_hist_eco1,bench_increments_per_cycle,8
 henan_hist_eco1,cell_area_um2,3819.93
