@@ -9,6 +9,7 @@ prepare_design
 read_constraints
 check_constraints
 source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/halos.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -131,7 +132,10 @@ if {$row_height_um - $sram_height < $stripe_gap} {
 }
 set span [expr {[lindex $column_steps end] * $column_step + $sram_width}]
 set first_column [expr {$margin + ($rows == 4 ? 0.374 * $core_width : 0.4 * ($core_width - $span))}]
-if {$first_column + $span > $margin + $core_width - $macro_halo} {
+if {$first_column_offset ne ""} {
+  set first_column [expr {$margin + $first_column_offset}]
+}
+if {$first_column + $span > $margin + $core_width - ($macro_outer_halo eq "" ? $macro_halo : $macro_outer_halo)} {
   stop "the SRAM columns do not fit the core's width; plan the macros again"
 }
 foreach inst [$block getInsts] {
@@ -143,18 +147,88 @@ foreach inst [$block getInsts] {
   set step [lindex $column_steps [expr {[lindex $bank_column $bank] + $replica}]]
   set x [expr {round(($first_column + $step * $column_step) / 0.048) * 0.048}]
   set y [expr {$margin + ([lindex $bank_row $bank] + 0.5) * $row_height_um - $sram_height / 2}]
+  if {[llength $sram_row_offsets] == $rows} {
+    set y [expr {$margin + [lindex $sram_row_offsets [lindex $bank_row $bank]]}]
+  }
   set y [expr {round($y / 0.048) * 0.048}]
   set orientation [expr {$replica == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
   set box [$inst getBBox]
-  set keepout [expr {round($macro_halo * $dbu)}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
-    [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
+  lassign [lmap halo [sram_halos $inst] { expr {round($halo * $dbu)} }] west south east north
+  odb::dbBlockage_create $block [expr {[$box xMin] - $west}] [expr {[$box yMin] - $south}] \
+    [expr {[$box xMax] + $east}] [expr {[$box yMax] + $north}]
 }
 check_macros
 
+# with halos that differ by side, the rows are cut at each SRAM's keep-out here, since the tap stage
+# cuts by one halo all round. A piece too narrow for a spare island with its taps gets no row, so
+# that no cell lands beyond the islands' reach.
+set row_halo $macro_halo
+if {$macro_outer_halo ne ""} {
+  set row_halo [expr {min($macro_halo, $macro_outer_halo)}]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      set box [$inst getBBox]
+      lassign [lmap halo [sram_halos $inst] { expr {round($halo * $dbu)} }] west south east north
+      lappend keepouts [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $south}] \
+        [expr {[$box xMax] + $east}] [expr {[$box yMax] + $north}]]
+    }
+  }
+  set least [expr {round($min_strip_width * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set step [$row getSpacing]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach keepout $keepouts {
+      lassign $keepout x1 y1 x2 y2
+      if {[$box yMax] <= $y1 || [$box yMin] >= $y2} {
+        continue
+      }
+      set remaining {}
+      foreach span $spans {
+        lassign $span low high
+        if {$x2 <= $low || $x1 >= $high} {
+          lappend remaining $span
+          continue
+        }
+        if {$x1 > $low} {
+          lappend remaining [list $low $x1]
+        }
+        if {$x2 < $high} {
+          lappend remaining [list $x2 $high]
+        }
+      }
+      set spans $remaining
+    }
+    if {[llength $spans] == 1 && $spans eq [list [list [$box xMin] [$box xMax]]]} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set origin [$box xMin]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach span $spans {
+      lassign $span low high
+      set x [expr {$origin + (($low - $origin + $step - 1) / $step) * $step}]
+      set count [expr {($high - $x) / $step}]
+      if {$count > 0 && $count * $step >= $least} {
+        odb::dbRow_create $block ${name}_$piece $site $x $y $orient HORIZONTAL $count $step
+        incr piece
+      }
+    }
+  }
+}
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $row_halo -halo_width_y $row_halo
 
 # pins: vector intake west, readout east beside the stripe of its bank, the rest south. A drop-in
 # takes the pin shapes of the release that it replaces from a table instead.

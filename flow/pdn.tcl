@@ -55,7 +55,10 @@ proc build_grid {strap_centre} {
   add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -halo {2 2 2 2} -voltage_domains CORE
+  upvar #0 macro_halo macro_halo macro_outer_halo macro_outer_halo
+  # the core's rails reach as far as its rows, which stop at the narrower halo
+  set halo [expr {$macro_outer_halo eq "" ? 2 : min($macro_halo, $macro_outer_halo)}]
+  define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -halo [lrepeat 4 $halo] -voltage_domains CORE
   add_pdn_connect -grid sram -layers {M4 M9} -max_columns $sram_stack_columns
 
   # M5 straps under the VDD straps over an SRAM, joined to its M4 supply pins at each crossing and

@@ -5,9 +5,17 @@ set utilization 0.52
 set frozen_die {90.45 135.54}
 set aspect_ratio 1.5
 set macro_halo 2.0
+# halo in um on the sides of the SRAM array that face no other SRAM; left empty, the full halo
+set macro_outer_halo {}
+# least width in um of a row piece beside an SRAM; narrower pieces get no rows
+set min_strip_width 0
 set stripe_gap 6.0
 set tap_distance 20
 set column_step 12.288
+# west edge of the first SRAM column and the bottom edge of each SRAM row, in um from the core's
+# corner; left empty, the first column stands at 0.4 of the spare width and the rows are centred
+set first_column_offset {}
+set sram_row_offsets {}
 # table of pin shapes to place instead of the pin placer's; left empty, the placer places them
 set pin_table {}
 

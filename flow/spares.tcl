@@ -7,14 +7,16 @@ set core_y1 [expr {double([$core yMin]) / $dbu}]
 set core_x2 [expr {double([$core xMax]) / $dbu}]
 set core_y2 [expr {double([$core yMax]) / $dbu}]
 source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/halos.tcl
 
 # SRAM halos, grouped into rows of equal height and merged where columns abut
 set halos {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
     set box [$inst getBBox]
-    lappend halos [list [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box yMin]) / $dbu - $macro_halo}] \
-      [expr {double([$box xMax]) / $dbu + $macro_halo}] [expr {double([$box yMax]) / $dbu + $macro_halo}]]
+    lassign [sram_halos $inst] west south east north
+    lappend halos [list [expr {double([$box xMin]) / $dbu - $west}] [expr {double([$box yMin]) / $dbu - $south}] \
+      [expr {double([$box xMax]) / $dbu + $east}] [expr {double([$box yMax]) / $dbu + $north}]]
   }
 }
 set sram_rows [dict create]
@@ -81,6 +83,9 @@ foreach key [lsort -real -index 0 [dict keys $sram_rows]] {
   foreach strip [free_spans $core_x1 $core_x2 [dict get $sram_rows $key]] {
     lassign $strip x1 x2
     set width [expr {$x2 - $x1}]
+    if {$width < $min_strip_width} {
+      continue
+    }
     set count [expr {max(2, int(ceil($height / (2.0 * ($spare_plan_reach - $width / 2.0)))))}]
     for {set index 0} {$index < $count} {incr index} {
       lappend points strip [expr {($x1 + $x2) / 2.0}] [expr {$y1 + ($index + 0.5) * $height / $count}]
@@ -158,6 +163,8 @@ proc place_span {row_y wanted width} {
     }
     foreach span [free_spans $x1 $x2 $obstacles] {
       lassign $span low high
+      # obstacles of the row's other segments open spans past this one's end
+      set high [expr {min($high, $x2)}]
       set low [expr {$x1 + int(ceil(double($low - $x1) / $::site_width)) * $::site_width}]
       set high [expr {$high - $width}]
       if {$high < $low} {

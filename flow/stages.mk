@@ -19,9 +19,9 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb
 endef
 
-$(eval $(call pnr_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) $(PNR_SDC) flow/padding.tcl flow/scan.tcl $(PIN_TABLE)))
+$(eval $(call pnr_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) $(PNR_SDC) flow/padding.tcl flow/halos.tcl flow/scan.tcl $(PIN_TABLE)))
 $(eval $(call pnr_stage,2_pdn,pdn,$(PNR_DIR)/1_floorplan.odb))
-$(eval $(call pnr_stage,3_scan_swap,scan_swap,$(PNR_DIR)/2_pdn.odb flow/scan.tcl flow/spares.tcl flow/padding.tcl))
+$(eval $(call pnr_stage,3_scan_swap,scan_swap,$(PNR_DIR)/2_pdn.odb flow/scan.tcl flow/spares.tcl flow/padding.tcl flow/halos.tcl))
 $(eval $(call pnr_stage,4_global_place,global_place,$(PNR_DIR)/3_scan_swap.odb $(PNR_SDC) flow/padding.tcl))
 $(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb flow/scan.tcl))
 $(eval $(call pnr_stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb $(PNR_SDC) flow/padding.tcl))
@@ -35,7 +35,7 @@ $(PLACE_NETLIST): $(PNR_DIR)/5_scan_stitch.odb
 $(DETAIL_NETLIST): $(PNR_DIR)/6_detail_place.odb
 
 # the project's floorplan and scan check on the placed design
-FLOORPLAN_CHECK_INPUTS = $(PNR_DIR)/3_scan_swap.def $(PLACE_DEF) flow/settings.tcl scripts/check_floorplan
+FLOORPLAN_CHECK_INPUTS = $(PNR_DIR)/3_scan_swap.def $(PLACE_DEF) flow/settings.tcl $(FLOW_SETTINGS) scripts/check_floorplan
 FLOORPLAN_CHECK_KIT = --lef $(PNR_KIT)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,--lef $(PNR_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     --lef $(PNR_KIT)/lef/fakeregfile_128x64.lef
@@ -45,7 +45,8 @@ $(PNR_DIR)/floorplan_check.sha256: $(FLOORPLAN_CHECK_INPUTS) FORCE
 
 $(PNR_DIR)/floorplan_check.passed: $(PNR_DIR)/floorplan_check.sha256
 	python3 scripts/check_floorplan --start $(PNR_DIR)/3_scan_swap.def --placed $(PLACE_DEF) \
-	    --settings flow/settings.tcl $(FLOORPLAN_CHECK_KIT) --report $(PNR_DIR)/floorplan_check.rpt
+	    --settings flow/settings.tcl $(addprefix --settings ,$(FLOW_SETTINGS)) $(FLOORPLAN_CHECK_KIT) \
+	    --report $(PNR_DIR)/floorplan_check.rpt
 	cp $< $@
 
 # layout picture of the placed design
