@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed layout with spares")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--bound", type=float, default=15.0, help="um, Manhattan from the island's centre")
+    parser.add_argument("--none", action="store_true", help="fail if any island lies beyond the bound")
     args = parser.parse_args()
 
     try:
@@ -55,6 +56,9 @@ def main():
     print(f"{len(far)} islands, {sum(f[5] for f in far)} logic spares and {sum(f[6] for f in far)} spare flops")
     fewest = sorted(within.items(), key=lambda item: (item[1], item[0]))[:6]
     print(f"fewest logic cells within {args.bound:g} um: " + ", ".join(f"{island} {count}" for island, count in fewest))
+    if args.none and far:
+        print(f"FAIL: {len(far)} islands with no logic cell within {args.bound:g} um")
+        return 1
     return 0
 
 
