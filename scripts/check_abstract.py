@@ -438,6 +438,385 @@ def check(layer, layout, abstract, show):
     return len(offenders) + len(problems), summary, lines, notes
 
 
+# own footprint: the abstract against its own layout, pin table and strap grid
+
+STRAP_LAYER = "M9"
+EDGES = ("south", "west", "east")
+READOUT_BIT = re.compile(r"m_axis_tdata\[(\d+)\]$")
+
+# DEF orientations as (a, b, c, d): x' = a x + b y, y' = c x + d y
+ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+                "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+
+
+class Layout:
+    def __init__(self):
+        self.units = None
+        self.die = None
+        self.row_ys = set()
+        self.core_y = None
+        self.pins = {}
+
+
+def points(path, words):
+    found = []
+    position = 0
+    while position < len(words):
+        if words[position] != "(":
+            position += 1
+            continue
+        if position + 3 >= len(words) or words[position + 3] != ")":
+            raise InputError(f"{path} has a malformed point in {' '.join(words)}")
+        found.append((int(words[position + 1]), int(words[position + 2])))
+        position += 4
+    return found
+
+
+def read_layout_pin(path, tokens):
+    name = tokens[1]
+    pin = {"use": "SIGNAL", "special": False, "shapes": []}
+    groups = []
+    for token in tokens[2:]:
+        if token == "+":
+            groups.append([])
+        elif groups:
+            groups[-1].append(token)
+    ports = []
+    for group in groups:
+        if not group:
+            continue
+        keyword = group[0]
+        if keyword == "SPECIAL":
+            pin["special"] = True
+        elif keyword == "USE":
+            pin["use"] = group[1]
+        elif keyword == "PORT":
+            ports.append({"shapes": [], "place": None})
+        elif keyword in ("LAYER", "POLYGON", "VIA", "PLACED", "FIXED", "COVER"):
+            if not ports:
+                ports.append({"shapes": [], "place": None})
+            if keyword == "LAYER":
+                corners = points(path, group)
+                if len(corners) != 2:
+                    raise InputError(f"{path}: pin {name} has a LAYER shape with {len(corners)} points")
+                ports[-1]["shapes"].append((group[1], corners))
+            elif keyword in ("POLYGON", "VIA"):
+                if not pin["special"] and pin["use"] not in ("POWER", "GROUND"):
+                    raise InputError(f"{path}: pin {name} has a {keyword}, which this check does not read")
+            else:
+                corners = points(path, group)
+                orientation = group[-1]
+                if len(corners) != 1 or orientation not in ORIENTATIONS:
+                    raise InputError(f"{path}: pin {name} has a malformed {keyword}")
+                ports[-1]["place"] = (corners[0], orientation)
+
+    for port in ports:
+        if not port["shapes"]:
+            continue
+        if port["place"] is None:
+            raise InputError(f"{path}: pin {name} has shapes but no placement")
+        (x0, y0), orientation = port["place"]
+        a, b, c, d = ORIENTATIONS[orientation]
+        for layer, corners in port["shapes"]:
+            xs = [x0 + a * x + b * y for x, y in corners]
+            ys = [y0 + c * x + d * y for x, y in corners]
+            pin["shapes"].append((layer, "rect", (min(xs), min(ys), max(xs), max(ys))))
+    return name, pin
+
+
+def read_layout(path):
+    layout = Layout()
+    section = False
+    finished = False
+    for tokens in statements(path):
+        keyword = tokens[0]
+        if keyword == "UNITS" and len(tokens) >= 4:
+            layout.units = int(tokens[3])
+        elif keyword == "DIEAREA":
+            corners = points(path, tokens)
+            xs, ys = [x for x, _ in corners], [y for _, y in corners]
+            layout.die = (min(xs), min(ys), max(xs), max(ys))
+        elif keyword == "ROW":
+            y = int(tokens[4])
+            count = int(tokens[tokens.index("BY") + 1]) if "BY" in tokens else 1
+            step = int(tokens[tokens.index("STEP") + 2]) if "STEP" in tokens else 0
+            layout.row_ys.update(y + index * step for index in range(count))
+        elif keyword == "PINS":
+            section = True
+        elif keyword == "END" and tokens[1:] == ["PINS"]:
+            finished = True
+            break
+        elif section and keyword == "-":
+            name, pin = read_layout_pin(path, tokens)
+            if name in layout.pins:
+                raise InputError(f"{path} defines pin {name} twice")
+            layout.pins[name] = pin
+    if layout.units is None or layout.die is None:
+        raise InputError(f"{path} has no UNITS or DIEAREA")
+    if not finished:
+        raise InputError(f"{path} has no complete PINS section")
+
+    # rows abut, so the smallest step between row origins is the row height
+    ys = sorted(layout.row_ys)
+    steps = [upper - lower for lower, upper in zip(ys, ys[1:])]
+    if not steps:
+        raise InputError(f"{path} has fewer than two rows, so the core's height is unknown")
+    layout.core_y = (ys[0], ys[-1] + min(steps))
+    return layout
+
+
+def read_pin_table(path):
+    table = {}
+    with open_text(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split()
+            try:
+                if len(fields) != 6:
+                    raise ValueError
+                box = tuple(float(value) for value in fields[2:])
+            except ValueError:
+                raise InputError(f"{path} line {line_number} is not 'name layer x1 y1 x2 y2': {text}")
+            if fields[0] in table:
+                raise InputError(f"{path} lists pin {fields[0]} twice")
+            table[fields[0]] = (fields[1], box)
+    if not table:
+        raise InputError(f"{path} lists no pin")
+    return table
+
+
+def edge_of(name):
+    if name.startswith("vec_"):
+        return "west"
+    if name.startswith("m_axis_"):
+        return "east"
+    return "south"
+
+
+def touches(box, edge, die):
+    if edge == "west":
+        return box[0] == die[0]
+    if edge == "east":
+        return box[2] == die[2]
+    return box[1] == die[1]
+
+
+def along(box, edge):
+    # doubled centre along the edge, so that it stays an integer
+    return box[0] + box[2] if edge == "south" else box[1] + box[3]
+
+
+def show_box(box, units):
+    return f"({um(box[0], units)} {um(box[1], units)}) ({um(box[2], units)} {um(box[3], units)})"
+
+
+def abstract_shapes(pin, outline, layout):
+    # abstract shapes in layout units and coordinates
+    units, die = layout.units, layout.die
+    shapes = []
+    for port in pin["ports"]:
+        for layer, kind, _, numbers in port:
+            if kind != "rect":
+                shapes.append((layer, kind, numbers))
+                continue
+            x1, y1, x2, y2 = numbers
+            shapes.append((layer, kind, (round((x1 - outline.origin[0]) * units) + die[0],
+                                         round((y1 - outline.origin[1]) * units) + die[1],
+                                         round((x2 - outline.origin[0]) * units) + die[0],
+                                         round((y2 - outline.origin[1]) * units) + die[1])))
+    return shapes
+
+
+def show_any(shape, units):
+    layer, kind, numbers = shape
+    if kind == "rect":
+        return f"{layer} rect {show_box(numbers, units)}"
+    return f"{layer} {kind} {' '.join(number(value) for value in numbers)}"
+
+
+def check_size(outline, layout):
+    units, die = layout.units, layout.die
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    offenders = []
+    nanometres = (round(outline.size[0] * 1000), round(outline.size[1] * 1000))
+    if nanometres != (round(width * 1000), round(height * 1000)):
+        offenders.append(f"SIZE {number(outline.size[0])} x {number(outline.size[1])} um differs from the die "
+                         f"{width:.3f} x {height:.3f} um")
+    if outline.origin != (0.0, 0.0):
+        offenders.append(f"ORIGIN {number(outline.origin[0])} {number(outline.origin[1])}, not 0 0")
+    summary = f"SIZE {number(outline.size[0])} x {number(outline.size[1])} um against the DIEAREA, to 1 nm"
+    return offenders, "differences", summary
+
+
+def check_pins(outline, layout, shapes):
+    units = layout.units
+    offenders = []
+    compared = 0
+    for name, pin in layout.pins.items():
+        if pin["special"] or pin["use"] in ("POWER", "GROUND"):
+            continue
+        compared += 1
+        if name not in shapes:
+            offenders.append(f"pin {name} is missing")
+            continue
+        found = collections.Counter(shapes[name])
+        wanted = collections.Counter(pin["shapes"])
+        for shape in sorted(wanted - found, key=repr):
+            offenders.append(f"pin {name}: the layout's {show_any(shape, units)} is missing")
+        for shape in sorted(found - wanted, key=repr):
+            offenders.append(f"pin {name}: {show_any(shape, units)} is not in the layout")
+    for name in shapes:
+        if name not in layout.pins:
+            offenders.append(f"pin {name} is not in the layout")
+    summary = f"{compared} signal pins of the layout compared, layer and shape"
+    return offenders, "differences", summary
+
+
+def check_edges(layout, shapes):
+    units, die = layout.units, layout.die
+    offenders = []
+    counts = collections.Counter()
+    for name, pin_shapes in shapes.items():
+        edge = edge_of(name)
+        counts[edge] += 1
+        boxes = [box for _, kind, box in pin_shapes if kind == "rect"]
+        if not any(touches(box, edge, die) for box in boxes):
+            where = ", ".join(show_box(box, units) for box in boxes[:2]) or "no shape"
+            offenders.append(f"pin {name} must touch the {edge} edge: {where}")
+    summary = ", ".join(f"{counts[edge]} {edge}" for edge in EDGES)
+    return offenders, "pins off their edge", summary
+
+
+def check_order(layout, shapes, table, table_path):
+    units, die = layout.units, layout.die
+    offenders = []
+    counts = []
+    for edge in EDGES:
+        placed = {}
+        for name, pin_shapes in shapes.items():
+            if edge_of(name) != edge:
+                continue
+            boxes = [box for _, kind, box in pin_shapes if kind == "rect"]
+            boxes = [box for box in boxes if touches(box, edge, die)] or boxes
+            if boxes:
+                placed[name] = along(boxes[0], edge)
+        listed = {name: along(tuple(round(value * units) for value in box), edge)
+                  for name, (_, box) in table.items() if edge_of(name) == edge}
+        for name in sorted(listed):
+            if name not in placed:
+                offenders.append(f"{edge} edge: {name} of the order table is not placed in the abstract")
+        for name in sorted(placed):
+            if name not in listed:
+                offenders.append(f"{edge} edge: {name} is not in the order table")
+
+        common = [name for name in placed if name in listed]
+        found = sorted(common, key=lambda name: (placed[name], name))
+        wanted = sorted(common, key=lambda name: (listed[name], name))
+        start = "west" if edge == "south" else "south"
+        for index, (name, expected) in enumerate(zip(found, wanted)):
+            if name != expected:
+                offenders.append(f"{edge} edge, pin {index + 1} from the {start}: {name}, where the table "
+                                 f"has {expected}")
+        counts.append(f"{len(common)} {edge}")
+    summary = f"{', '.join(counts)} in the order of {table_path}"
+    return offenders, "pins out of order", summary
+
+
+def check_quarters(layout, shapes):
+    units = layout.units
+    bottom, top = layout.core_y
+    height = top - bottom
+    offenders = []
+    bits = 0
+    for name, pin_shapes in shapes.items():
+        match = READOUT_BIT.match(name)
+        if not match:
+            continue
+        bits += 1
+        bank = int(match.group(1)) // 32 % 4
+        low, high = bottom + bank * height / 4, bottom + (bank + 1) * height / 4
+        for _, kind, box in pin_shapes:
+            if kind != "rect":
+                continue
+            if 4 * (box[1] - bottom) < bank * height or 4 * (box[3] - bottom) > (bank + 1) * height:
+                offenders.append(f"{name} of bank {bank} spans y {um(box[1], units)} to {um(box[3], units)} um, "
+                                 f"outside its quarter {um(low, units)} to {um(high, units)} um")
+    if not bits:
+        offenders.append("the abstract has no m_axis_tdata pin")
+    summary = (f"{bits} bits, quarters of {um(height / 4, units)} um from the core's bottom at "
+               f"y = {um(bottom, units)} um")
+    return offenders, "bits outside their quarter", summary
+
+
+def check_straps(outline, layout, origin, pitch, width):
+    units, die = layout.units, layout.die
+    bottom, top = layout.core_y
+    offenders = []
+
+    # positions in doubled layout units: centre = origin + k * pitch / 2
+    step = pitch * units
+    if abs(step - round(step)) > 1e-6:
+        raise InputError(f"the strap pitch {pitch} um is not a whole number of layout units")
+    step = round(step)
+    start = 2 * round(origin * units)
+    size = round(width * units)
+    first = -((start - size - 2 * die[0]) // step)
+    last = (2 * die[2] - size - start) // step
+    found = {}
+    straps = collections.Counter()
+
+    for net, parity in (("VSS", 0), ("VDD", 1)):
+        pin = outline.pins.get(net)
+        shapes = abstract_shapes(pin, outline, layout) if pin else []
+        shapes = [shape for shape in shapes if shape[0] == STRAP_LAYER]
+        if not shapes:
+            offenders.append(f"pin {net} has no {STRAP_LAYER} shape")
+        for _, kind, box in shapes:
+            if kind != "rect":
+                offenders.append(f"{net}: {STRAP_LAYER} {kind} is no strap")
+                continue
+            centre = box[0] + box[2]
+            where = f"{net} strap at x = {um(centre / 2, units)} um"
+            k, rest = divmod(centre - start, step)
+            if box[2] - box[0] != size or box[3] - box[1] <= size:
+                offenders.append(f"{where} is {um(box[2] - box[0], units)} um wide and "
+                                 f"{um(box[3] - box[1], units)} um long, not a vertical strap of {width} um")
+            elif rest or k % 2 != parity:
+                offenders.append(f"{where} is off the grid of {net} (origin {origin} um, pitch {pitch} um)")
+            elif not first <= k <= last:
+                offenders.append(f"{where} does not fit inside the die")
+            elif box[1] > bottom or box[3] < top:
+                offenders.append(f"{where} spans y {um(box[1], units)} to {um(box[3], units)} um, short of the "
+                                 f"core's {um(bottom, units)} to {um(top, units)} um")
+            elif k in found:
+                offenders.append(f"{where} is drawn twice")
+            else:
+                found[k] = net
+                straps[net] += 1
+
+    for k in range(first, last + 1):
+        if k not in found:
+            net = "VSS" if k % 2 == 0 else "VDD"
+            offenders.append(f"no {net} strap at x = {um((start + k * step) / 2, units)} um")
+    summary = (f"{last - first + 1} positions from x = {um((start + first * step) / 2, units)} to "
+               f"{um((start + last * step) / 2, units)} um, {straps['VSS']} VSS and {straps['VDD']} VDD straps "
+               f"of {width} um at pitch {pitch} um, core y {um(bottom, units)} to {um(top, units)} um")
+    return offenders, "offenders", summary
+
+
+def check_own(outline, layout, table, table_path, strap):
+    shapes = {name: abstract_shapes(pin, outline, layout) for name, pin in outline.pins.items()
+              if pin["use"] not in ("POWER", "GROUND")}
+    return [("size", check_size(outline, layout)),
+            ("pins", check_pins(outline, layout, shapes)),
+            ("pin_edges", check_edges(layout, shapes)),
+            ("pin_order", check_order(layout, shapes, table, table_path)),
+            ("readout_quarters", check_quarters(layout, shapes)),
+            ("straps", check_straps(outline, layout, *strap))]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tech-lef", required=True, help="technology LEF")
@@ -447,7 +826,19 @@ def main():
     parser.add_argument("--reference", help="abstract of the release whose pins and size this one must keep")
     parser.add_argument("--report", help="report file")
     parser.add_argument("--show", type=int, default=10, help="offenders printed")
+    parser.add_argument("--pin-order", help="pin table whose order along each edge the abstract keeps")
+    parser.add_argument("--strap-origin", type=float, help="centre of the first M9 VSS strap in um")
+    parser.add_argument("--strap-pitch", type=float, help="M9 strap pitch of each net in um")
+    parser.add_argument("--strap-width", type=float, help="M9 strap width in um")
     args = parser.parse_args()
+
+    # with no release to compare, a new footprint is held to its own layout, pin table and strap grid
+    own_options = (args.pin_order, args.strap_origin, args.strap_pitch, args.strap_width)
+    own = any(option is not None for option in own_options)
+    if own and args.reference:
+        parser.error("--reference and the own check's options exclude each other")
+    if own and None in own_options:
+        parser.error("the own check needs --pin-order, --strap-origin, --strap-pitch and --strap-width")
 
     try:
         layer = read_tech(args.tech_lef, args.layer)
@@ -456,6 +847,10 @@ def main():
         count, summary, lines, notes = check(layer, layout, abstract, args.show)
         if args.reference:
             differences, compared = compare(read_outline(args.lef), read_outline(args.reference))
+        if own:
+            strap = (args.strap_origin, args.strap_pitch, args.strap_width)
+            items = check_own(read_outline(args.lef), read_layout(args.def_file), read_pin_table(args.pin_order),
+                              args.pin_order, strap)
     except (InputError, OSError, ValueError, IndexError, KeyError) as error:
         kind = "input" if isinstance(error, InputError) else type(error).__name__
         text = f"check_abstract: cannot check: {kind}: {error}"
@@ -468,6 +863,13 @@ def main():
     out = [f"reserved_tracks: {'pass' if count == 0 else 'FAIL'} {count} violations; {summary}"]
     out.extend(f"  {line}" for line in lines)
     out.extend(f"  note: {note}" for note in notes)
+    if own:
+        for name, (offenders, noun, item_summary) in items:
+            out.append(f"{name}: {'pass' if not offenders else 'FAIL'} {len(offenders)} {noun}; {item_summary}")
+            out.extend(f"  {line}" for line in offenders[:args.show])
+            if len(offenders) > args.show:
+                out.append(f"  {len(offenders) - args.show} more {noun}")
+            count += len(offenders)
     if args.reference:
         out.append(f"reference: {'pass' if not differences else 'FAIL'} {len(differences)} differences; "
                    f"{compared} against {args.reference}")

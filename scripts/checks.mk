@@ -189,6 +189,7 @@ checks-cases: $(SIM_CELLS)
 	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def tests/cases/abstract/tracks.def \
 	    --lef tests/cases/abstract/clean.lef --reference tests/cases/abstract/broken.lef \
 	    --report $(CASES_DIR)/abstract_broken.rpt; test $$? -eq 2 && grep -q '^ABSTRACT ERROR' $(CASES_DIR)/abstract_broken.rpt
+	$(PYTHON) tests/cases/abstract_own/run_cases.py --tech-lef $(TECH_LEF) --out $(CASES_DIR)/abstract_own
 	$(PYTHON) scripts/check_model.py --liberty tests/cases/model/clean.lib --netlist tests/cases/model/case.v \
 	    --top model_case $(addprefix --lef ,$(CELL_LEFS)) --report $(CASES_DIR)/model_clean.rpt
 	$(PYTHON) scripts/check_model.py --liberty tests/cases/model/missing_arc.lib --netlist tests/cases/model/case.v \
