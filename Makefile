@@ -109,7 +109,8 @@ bench: $(BENCH_INPUTS)
 CI_BENCHES = bench eco1-bench grade-bench eco2-bench
 CI_STEPS = checks-cases reset-xcheck place_global check_floorplan equiv early \
     grade-reset-xcheck grade-place_global grade-check_floorplan grade-check-spares grade-equiv grade-early \
-    eco2-reset-xcheck eco2-equiv
+    eco2-reset-xcheck eco2-equiv compact-design-file compact-pin-table compact-place_global compact-check_floorplan \
+    compact-equiv compact-early
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -137,7 +138,8 @@ doc/layout.png: $(PNR_DIR)/route.png
 
 # SIGNOFF_ARGS passes --record or --release to the sign-off runs. Release 1.0 is built and signed
 # off first, then the ECO on its routed database, then the 1 GHz grade, which starts from the ECO's
-# layout and abstract, and last the metal-only change on the grade's routed database.
+# layout and abstract, then the metal-only change on the grade's routed database, and last the
+# compact derivative, whose plan reads the grade's layout.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -145,6 +147,7 @@ signoff:
 	$(MAKE) --no-print-directory eco1-signoff
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory compact-signoff
 	$(MAKE) --no-print-directory released-check
 
 # each rebuilt routed layout against the checksum of its released layout, so that a metal-only fix
@@ -178,5 +181,14 @@ eco2-signoff:
 eco2-%:
 	$(ECO2_MAKE) $*
 
-.PHONY: synth equiv early bench ci signoff signoff-release released-check grade-signoff eco2-signoff tools-present FORCE
+# the compact derivative of the 1 GHz part, placed and routed anew by the same rules in a folder of its own
+COMPACT_MAKE = $(MAKE) --no-print-directory GRADE=compact/compact.mk
+
+compact-signoff:
+	$(COMPACT_MAKE) signoff-compact
+
+compact-%:
+	$(COMPACT_MAKE) $*
+
+.PHONY: synth equiv early bench ci signoff signoff-release released-check grade-signoff eco2-signoff compact-signoff tools-present FORCE
 FORCE:

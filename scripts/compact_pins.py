@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Move the pins of a pin table onto a smaller outline, keeping each pin's edge, layer and order."""
+
+import argparse
+import math
+import sys
+
+PITCH = 0.192
+
+
+def read_table(path):
+    pins = []
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if len(words) != 6:
+            raise SystemExit(f"ERROR: {path}:{number}: wanted 'pin layer x1 y1 x2 y2'")
+        pins.append((words[0], words[1], [float(value) for value in words[2:]]))
+    if not pins:
+        raise SystemExit(f"ERROR: {path}: no pins")
+    return pins
+
+
+def edge_of(box, width, height):
+    if box[0] < 1e-6:
+        return "west"
+    if abs(box[2] - width) < 1e-6:
+        return "east"
+    if box[1] < 1e-6:
+        return "south"
+    if abs(box[3] - height) < 1e-6:
+        return "north"
+    raise SystemExit(f"ERROR: pin box {box} touches no edge of {width} x {height} um")
+
+
+# positions along one stretch of an edge: scaled, put on the track grid of the first pin's phase in
+# order and one pitch apart, pushed north or east where they crowd, then back where they pass the end
+def spread(positions, scale, low, high):
+    phase = positions[0] % PITCH
+    first = phase + math.ceil((low - phase) / PITCH - 1e-9) * PITCH
+    last = phase + math.floor((high - phase) / PITCH + 1e-9) * PITCH
+    placed = []
+    for position in positions:
+        wanted = phase + round((position * scale - phase) / PITCH) * PITCH
+        placed.append(max(wanted, first, placed[-1] + PITCH if placed else first))
+    for index in range(len(placed) - 1, -1, -1):
+        placed[index] = min(placed[index], last if index == len(placed) - 1 else placed[index + 1] - PITCH)
+    if placed[0] < first - 1e-6:
+        raise SystemExit(f"ERROR: {len(placed)} pins do not fit between {low:.3f} and {high:.3f} um")
+    return placed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--table", required=True, help="pin table of the larger outline")
+    parser.add_argument("--from-die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--to-die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--margin", type=float, required=True, help="core margin in um, the same on both outlines")
+    parser.add_argument("--source", required=True, help="what the table is, for the header")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    old_width, old_height = args.from_die
+    width, height = args.to_die
+    pins = read_table(args.table)
+    edges = {}
+    for name, layer, box in pins:
+        edges.setdefault(edge_of(box, old_width, old_height), []).append((name, layer, box))
+
+    # west and east pins scale about the core's south edge, so that each readout quarter of the core
+    # maps onto the same quarter of the smaller core; south pins scale about the die's corner
+    y_scale = (height - 2 * args.margin) / (old_height - 2 * args.margin)
+    x_scale = width / old_width
+    rows = []
+    for edge, items in sorted(edges.items()):
+        if edge in ("west", "east"):
+            items.sort(key=lambda item: item[2][1])
+            centres = [(box[1] + box[3]) / 2 - args.margin for _, _, box in items]
+            # each quarter of the core height is spread on its own, so no pin leaves its quarter
+            quarter = (old_height - 2 * args.margin) / 4
+            new_quarter = (height - 2 * args.margin) / 4
+            placed = []
+            for index in range(4):
+                group = [c for c in centres if index * quarter <= c < (index + 1) * quarter or (index == 3 and c >= 4 * quarter)]
+                if group:
+                    placed += spread(group, y_scale, index * new_quarter, (index + 1) * new_quarter)
+            if len(placed) != len(centres):
+                raise SystemExit(f"ERROR: {edge} pins outside the core's height")
+            for (name, layer, box), centre in zip(items, placed):
+                half = (box[3] - box[1]) / 2
+                depth = box[2] - box[0]
+                y = centre + args.margin
+                x1 = 0.0 if edge == "west" else width - depth
+                rows.append((name, layer, x1, y - half, x1 + depth, y + half))
+        elif edge == "south":
+            items.sort(key=lambda item: item[2][0])
+            centres = [(box[0] + box[2]) / 2 for _, _, box in items]
+            placed = spread(centres, x_scale, 0, width)
+            for (name, layer, box), x in zip(items, placed):
+                half = (box[2] - box[0]) / 2
+                rows.append((name, layer, x - half, 0.0, x + half, box[3] - box[1]))
+        else:
+            raise SystemExit(f"ERROR: pins on the {edge} edge, which the block does not use")
+
+    with open(args.output, "w") as handle:
+        handle.write(f"# generated by scripts/compact_pins.py from {args.source}; not edited by hand\n")
+        handle.write("# pin layer x1 y1 x2 y2 (um)\n")
+        for name, layer, *box in sorted(rows):
+            handle.write(f"{name} {layer} " + " ".join(f"{value:.3f}" for value in box) + "\n")
+    print(f"{len(rows)} pins written to {args.output}")
+
+
+if __name__ == "__main__":
+    main()
