@@ -668,8 +668,9 @@ severity scale applies.
      - medium
      - The term is the net that carries the RTL's whole function, the bypass included, found by its
        function over ``test_mode``, ``rst_n`` and the four registers (``_08210_``).
-     - run eco2-plan (the trace's proof over 15 inputs); eqcheck and sign-off's equiv and rtl on
-       the changed layout (run eco2-signoff)
+     - run eco2-plan (the trace's proof over 15 inputs); the equivalence proof in both jobs
+       (*Tools*, section Equivalence) and sign-off's equiv and rtl on the changed layout (run
+       eco2-signoff)
    * - M-2
      - A bench that checks only "1 after a reset, 0 after a clear" passes a clear that wins over the
        event, a set from ``core_resetting`` alone and a next state without ``hresetn``.
@@ -761,7 +762,8 @@ severity scale applies.
      - low
      - None needed in the plan: both comparisons pair registers by their behaviour. The spare flop
        keeps its name, because a renamed instance would change the base layers' cell list.
-     - eqcheck on the changed netlist; sign-off's equiv and rtl (run eco2-signoff)
+     - the equivalence proof of the changed netlist in both jobs (*Tools*, section Equivalence);
+       sign-off's equiv and rtl (run eco2-signoff)
    * - N-9
      - Scan capture responses change at the spare flop and at ``hrdata[7]``, so test patterns made
        on release 1.3 fail on release 1.4.
@@ -802,3 +804,92 @@ Findings from reading release 1.3:
      - The change's spare table gives each spare flop's latest and earliest rising clock arrival at
        SS and at FF, timed one corner to a session, and marks the spares in use.
      - the spare check's table in the change's hand-off folder
+
+Compact derivative of the 1 GHz part (release 1.5)
+--------------------------------------------------
+
+The plan of the derivative, release 1.4's function in an outline of 454 rows by 1,502 sites for a
+smaller slot, was read against the requirements, the plan and the grade's released floorplan and
+records by a reviewer who had no part in it, before design work on the derivative began. Findings
+C-1 to C-4 were answered in the plan of the derivative. The same severity scale applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - C-1
+     - The specification's start utilization of 52% needs a core of 11,821 um2, a die near
+       12,300 um2, for the grade's 6,147 um2 of cells with padding, taps and spares and of SRAMs.
+       At about 62% in 10,400 um2 the derivative would change that target without stating it, and
+       a limit that only caps the die lets any smaller outline pass, so the outline of the first
+       floorplan never joins the limits.
+     - high
+     - The plan of the derivative states its own start utilization (about 62%) and outline for the
+       smaller slot before any layout, and keeps every other target. The locked limits hold the die
+       area between 10,300 and 10,400 um2, and the floorplan check holds the exact outline.
+     - sign-off's die_area goal; the floorplan check on the derivative's outline and utilization
+       band (runs compact-plan and compact-signoff)
+   * - C-2
+     - Halos are narrowed to 1 um on every side without pins. On whole strap pitches of 6.144 um
+       the gap between bank 0's replica 1 and bank 1's replica 0 stays 3.928 um, so 1 um halos
+       leave a slot 1.928 um wide and 33.6 um tall that no spare island (3.15 um or wider) fits.
+       Cells within about 2 um of its mid-height are then more than 15 um from every island, and
+       the spare stage stops or the reach check fails.
+     - medium
+     - Halos narrow to 1 um only on the outer sides (west of the first column, east of the last,
+       north and south of each row), and facing sides keep 2 um. A strip beside an SRAM that is
+       narrower than an island with its taps is blocked for placement.
+     - the spare check's reach figures both ways (every logic cell to an island, every island to
+       a logic cell) on the placed and routed derivative (runs compact-layout and compact-signoff)
+   * - C-3
+     - The grade's abstract check compares the abstract with release 1.1's (size, 615 pins, 642
+       shapes, M9 straps). At 83.268 x 124.74 um every pin and strap moves, so that check must
+       fail and the derivative's own scripts can never all pass.
+     - low
+     - The derivative has an abstract check of its own. The abstract's size must equal its DEF,
+       every pin must lie on its edge and in order with each bank's readout bits in its quarter,
+       the reserved M7 tracks must be free, and the M9 straps must lie on the plan's grid. The
+       integration notes give the new footprint.
+     - the derivative's abstract check (``make compact-abstract-own``), seen to fail on a bad case
+       in ``make checks-cases``; run compact-signoff
+   * - C-4
+     - The plan's outline of 83.3 x 124.9 um is 10,404 um2, over the bound, and its 122.7 um of
+       core height is 454.4 rows. Rounded up to 455 rows by 1,502 sites it is 10,409 um2, which
+       fails the die-area limit as well.
+     - low
+     - The outline is stated in whole rows and sites, rounded down: 454 rows by 1,502 sites, a core
+       of 81.108 x 122.58 um (9,942 um2) and a die of 83.268 x 124.74 um (10,386.9 um2).
+     - sign-off's die_area figure; the floorplan check (run compact-signoff)
+
+The reading found the rest of the plan to hold: the start and placed utilization (about 62% and
+64%), the widths of a row of two banks with the grade's 69.8 um column span (9.3 um for the west
+and east strips together with 1 um outer halos, bank channels of 12.2 um on the strap pitch), pins
+at 0.192 um spacing on every edge, the reserved M7 phase with strap pitches of 6.144 and 3.072 um,
+and the hold lever (529 buffers, 38.6 um2, a margin of at least 3.6 ps). It also corrected the
+plan's IR estimate, because with the grid unchanged the drop scales from 1.43% to about 1.7%
+rather than staying near the grade's figure.
+
+Findings from reading release 1.4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - H-1
+     - The covering runs of M-1 and N-8 named the equivalence tool by its product name, outside
+       ``tools/``, against the specification's rule that only that folder names the installed
+       tools.
+     - low
+     - The two rows speak of the equivalence proof and point to *Tools*, section Equivalence.
+     - ``grep -rni`` over the checkout, leaving out ``tools/`` and ``build/``, finds none of the
+       four tools named in *Tools*

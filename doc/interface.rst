@@ -489,3 +489,7 @@ Revisions
    * - 1.4
      - 1 GHz part only: STATUS bit 7 CORE_RESET (Registers, Resets); no other register, port or
        timing changes. STATUS bit 7 reads 0 on releases 1.0 to 1.3, and on the 900 MHz part
+   * - 1.5
+     - the compact part, a new footprint for a smaller slot, with exactly the function, registers,
+       ports and timing of 1.4 (``clk`` at 1 GHz); only the outline, pin positions and supply
+       straps change (*Henan-HIST integration notes*, section Release 1.5)
