@@ -103,7 +103,7 @@ abstract-own: $(VIEWS_DIR)/abstract_own.passed
 doc/compact.png: build/1ghz/pnr/final.def $(FINAL_DEF) scripts/spare_picture.py
 	$(PYTHON) scripts/spare_picture.py --def build/1ghz/pnr/final.def $(UNIT_LEFS) --width 700 --output $(BUILD)/grade.png
 	$(PYTHON) scripts/spare_picture.py --def $(FINAL_DEF) $(UNIT_LEFS) --width 644 --output $(BUILD)/compact.png
-	convert $(BUILD)/grade.png $(BUILD)/compact.png -background white -gravity south -splice 20x0 +append $@
+	convert $(BUILD)/grade.png -size 20x1 xc:white $(BUILD)/compact.png -background white -gravity south +append $@
 
 signoff-compact: design-file final checks check-spares-routed handoff check_floorplan equiv-synth equiv equiv-routed \
     pin-table abstract-own

@@ -1497,3 +1497,226 @@ implementation places islands only where there are cells.
 Test patterns change at two flops: the spare flop now captures CORE_RESET's next state instead of
 0, and ``hrdata[7]`` captures its new term. Scan shift is unchanged, because the spare flop's QN
 already fed the next scan input, and the scan shift simulation runs on the changed netlist.
+
+Release 1.5: the compact derivative of the 1 GHz part
+-----------------------------------------------------
+
+Release 1.5 is release 1.4's function placed and routed anew for a smaller slot in the next camera
+SoC, with the core clock at 1 GHz. Its RTL and testbench are release 1.4's copy, made from the
+release files by the same five patches, and it has no RTL change of its own. Clocks, modes, port
+budgets, corners, rules, layers, scan, SLVT share, skew, port registers, IR drop and throughput are
+the grade's. Only the outline, the floorplan inside it, the pin positions and the M9 straps change,
+so release 1.5 is a new footprint, not a drop-in for releases 1.2 to 1.4. The flow's stages are
+the grade's, and every value that the derivative changes is a setting whose default keeps the
+earlier releases (``compact/settings.tcl``).
+
+Slot and start utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot allows 10,300 to 10,400 um2. With the four-row margin, the largest 3:2 outline on whole
+rows and sites below the bound is 454 rows by 1,502 sites: a core of 81.108 x 122.58 um (9,942.2
+um2) and a die of 83.268 x 124.74 um (10,386.9 um2). The next row up gives 10,409 um2, so the
+outline is rounded down. The unit areas below fit this outline, so nothing argues for a smaller one.
+
+The specification's start utilization of 52% belongs to the slot of releases 1.0 to 1.4. The
+derivative states its own: the scan-mapped netlist with padding, taps, spares and SRAMs fills
+61.6% of the core at the floorplan (run compact-plan), so the setting is 61.5% and the floorplan
+check holds the start between 59.5% and 62.0% at the frozen outline, as for the earlier releases.
+Every other target of the 1 GHz part stands.
+
+Cell area by unit
+~~~~~~~~~~~~~~~~~
+
+Measured on release 1.4's routed layout (the grade's placement) by ``scripts/unit_areas.py``, which
+gives an unnamed cell the unit whose registers, SRAMs or ports its output cone reaches first. Padding
+is one free site on each side of a pin-dense cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - padding (um2)
+   * - intake
+     - 259
+     - 84.0
+     - 6.5
+   * - merge
+     - 3,260
+     - 562.0
+     - 39.0
+   * - allocator
+     - 4,518
+     - 919.3
+     - 50.9
+   * - update pipelines, eight (91.8 to 102.7 um2 each)
+     - 5,383
+     - 767.7
+     - 36.1
+   * - readout
+     - 5,898
+     - 1,126.5
+     - 63.4
+   * - register slave and crossings
+     - 810
+     - 123.6
+     - 6.8
+   * - port buffers
+     - 573
+     - 57.6
+     - 
+   * - clock trees
+     - 332
+     - 105.6
+     - 
+   * - hold buffers
+     - 2,927
+     - 229.2
+     - 
+   * - spares
+     - 864
+     - 91.3
+     - 4.7
+   * - taps and end caps
+     - 3,116
+     - 90.9
+     - 
+   * - total
+     - 27,940
+     - 4,157.7
+     - 207.4
+
+Before the tree and the hold repair (the grade's detailed placement) the total is 3,835.4 um2 with
+205.8 um2 of padding. The tree, the hold buffers and the repairs after placement add about 320 um2.
+
+Floorplan
+~~~~~~~~~
+
+The SRAMs keep the grade's arrangement: two rows of two banks, replica 0 mirrored with its pins east
+and replica 1 unmirrored with its pins west, both facing their bank's channel. The columns keep the
+grade's steps of 0, 24.576, 36.864 and 61.44 um (4, 6 and 10 strap pitches), which leave each bank
+channel 12.216 um wide between keep-outs, as in the grade, and the gap between the banks at 3.928 um.
+The span of 69.8 um leaves 11.3 um for the west and east strips together.
+
+Halos are 1 um on the sides of the array that face no other SRAM (west of the first column, east of
+the last, north and south of every SRAM) and 2 um on the facing sides. The gap between the banks stays
+closed: 1 um halos there would open a 1.9 um slot that no spare island fits. Rows are cut at each
+SRAM's own keep-out, and a row piece under 3.5 um is dropped, so the gap gets no rows. A spare
+island is 3.62 um long with its padding, and with two end caps and a tap it needs 3.94 um of row.
+
+The regions are sized from the placed demand of the grade's regions, leaving about five points of
+density for the tree and hold buffers:
+
+- the first column stands 4.968 um from the core's west edge. The west strip is then 3.968 um,
+  the least on the 0.048 um placement grid that holds an island with its end caps and a tap. Under
+  the grade's rule (0.4 of the spare width) it would be 3.52 um, and its islands would leave it.
+  The east strip takes the rest, 5.34 um;
+- the three bands share 51.38 um of height. At equal density the grade's placed demand (583.7,
+  1,607.3 and 364.3 um2 south, middle and north) gives 11.7, 32.3 and 7.3 um. The north band is
+  raised to 8.5 um, so that one row of islands and the readout pins of bank 3 have room, which
+  gives row offsets of 12.5 and 79.5 um from the core's south edge and bands of 11.50, 31.41 and
+  8.47 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - placeable (um2)
+     - grade's placed demand (um2)
+     - planned density
+   * - south band
+     - 81.108 x 11.504
+     - 933
+     - 584
+     - 63%
+   * - middle band
+     - 81.108 x 31.408
+     - 2,547
+     - 1,607
+     - 63%
+   * - north band
+     - 81.108 x 8.468
+     - 687
+     - 364
+     - 53%
+   * - west strips, two
+     - 3.968 x 35.6
+     - 141 each
+     - 78 and 88
+     - 55% and 62%
+   * - bank channels, four
+     - 12.216 x 35.6
+     - 435 each
+     - 243 to 263
+     - 56% to 60%
+   * - east strips, two
+     - 5.340 x 35.6
+     - 190 each
+     - 193 and 125
+     - 101% and 66%
+   * - all
+     - 
+     - 6,570
+     - 4,041
+     - 62%
+
+The lower east strip holds only 133 um2 at 70%, so about 60 um2 of readout cells is planned in the
+east ends of the bands, which rise by under two points. The grade's regions held the same demand at
+25% to 55%, with its north band the emptiest.
+
+Pins
+~~~~
+
+The sides and order of the pins are the grade's: intake west, readout east, AHB-Lite, clocks, reset,
+test and scan south. ``scripts/compact_pins.py`` writes the pin table (``compact/pins.txt``) from the
+grade's table. Each pin keeps its layer and shape. West and east positions scale with the core's
+height about its south edge, and each quarter of the height is spread on its own, so that each
+bank's ``m_axis_tdata`` bits stay in its quarter (30.645 um). South positions scale with the die's
+width. Positions stay on the grade's track phase, at least 0.192 um apart, so the 218 west pins
+span 10.7 to 99.4 um, the 259 east pins 4.8 to 117.7 um and the 136 south pins 0.7 to 82.5 um. A
+make target writes the table again and compares it with the committed one.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the grade's: M9 straps 0.544 um wide at a 6.144 um pitch with VDD half a pitch from VSS,
+M8 straps between the rails, one via stack a strap on the kept M7 tracks, and M5 straps 0.312 um wide
+under the VDD straps over each SRAM. The SRAM columns stand whole strap pitches apart. The grid stage
+searched the strap position and found the first VSS strap at 7.376 um, with every M7 landing on a kept
+track; the setting now fixes it. With the grid unchanged, the cells' current density rises by about
+18%, which scales the grade's sign-off drop of 1.43% to about 1.7%, and the SRAM stacks' drop does
+not change. The grid estimate, which loads the SRAMs at 8.87 mW and the cells at default activity,
+reads 1.34% (VDD) and 1.07% (VSS) on the derivative's grid against 1.40% and 1.08% on the grade's.
+
+Clock trees, spares and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in the grade, with trunks on M6 and M7 and the SRAM clock buffers 1 um
+outside the 2 um keep-out on the pin side.
+
+The spare stage places islands by the grade's rules in the bands and the strips that have rows: 47
+islands (6 south, 16 middle, 5 north, 20 in the strips) against the grade's 54, with the grade's mix.
+The gap between the banks has no rows and no island. The spare check holds every logic cell within
+15 um of an island, and ``far_islands.py --none`` holds every island within 15 um of a logic cell,
+on the placed layout in CI and on the routed one at sign-off.
+
+The flow and sign-off differ by up to 3.6 ps in the register that the port budgets refer to, so a
+hold margin under 3.6 ps can pass the flow and fail sign-off. The grade keeps 10 ps in the tree,
+global-route and ECO stages and spends 529 buffers (38.6 um2) on the last of them. The derivative
+keeps the grade's 10 ps, since the outline fits with them (no overflow at global route, run
+compact-layout). A margin down to 5 ps stays as a lever for a layout that does not fit.
+
+Checks and CI
+~~~~~~~~~~~~~
+
+Sign-off has its own configuration (``signoff/henan_hist_compact.toml``, level ``henan_hist_compact``)
+with the locked limits of the derivative, the copy's design file and netlist, and no frozen table. The
+project's scripts run on the derivative as on the grade. The abstract check compares no earlier
+release: it holds the abstract's size to its DEF, each pin to its edge and to the grade's order, each
+bank's readout bits to its quarter, the reserved M7 tracks free and the M9 straps on the grid above.
+The equivalence proof covers the synthesized, placed and routed netlists against release 1.4's RTL.
+CI adds the derivative's flow to global placement, its floorplan check, the proof of its placed
+netlist, its early sign-off, and the checks of its design file and pin table, about three minutes.
+The copy's bench, coverage and mutants run once, for release 1.4.
