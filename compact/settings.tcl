@@ -5,7 +5,8 @@ set utilization 0.615
 set pin_table compact/pins.txt
 # sides of the SRAM array that face no other SRAM; the facing sides keep 2 um
 set macro_outer_halo 1.0
-# a spare island with its taps needs 3.5 um
+# row pieces under 3.5 um get no rows, which closes the 1.9 um gap between the banks; an island
+# with its end caps and a tap needs 3.94 um, so the west strip keeps 3.97 um
 set min_strip_width 3.5
 set first_column_offset 4.968
 set sram_row_offsets {12.5 79.5}
