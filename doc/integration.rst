@@ -658,3 +658,81 @@ latest and earliest rising clock arrival at its clock pin at SS and FF, for the 
 next change. The hand-off folder holds the same files and checks as release 1.3's, written from the
 changed layout. Scan shift is unchanged, but the capture responses of two flops change (the spare
 flop and ``hrdata[7]``), so test patterns must be generated again from release 1.4's netlist.
+
+Release 1.5
+-----------
+
+Release 1.5 is the compact derivative of the 1 GHz part for the smaller slot of the next camera
+SoC. Its function, registers, ports, port budgets, modes, reset sequence and software interface
+are exactly those of release 1.4, STATUS.CORE_RESET included, with ``clk`` at 1 GHz. It is placed
+and routed anew in a smaller outline, so its footprint, pin positions and supply straps are its
+own. It is not a drop-in: the DSP core's top takes its new abstract, and release 1.5 does not
+replace releases 1.2 to 1.4 in their slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5
+     - releases 1.2 to 1.4
+   * - outline
+     - 83.268 x 124.74 um (10,386.9 um2)
+     - 90.45 x 135.54 um (12,259.6 um2)
+   * - core, inside a 1.08 um margin
+     - 81.108 x 122.58 um
+     - 88.29 x 133.38 um
+   * - pins
+     - 613 signal pins, positions in ``compact/pins.txt``
+     - 613 signal pins, positions in ``grade/pins.txt``
+   * - M9 VSS straps, centres
+     - x = 1.232 + 6.144k um, 14 straps
+     - x = 2.768 + 6.144k um, 15 straps
+   * - M9 VDD straps, centres
+     - x = 4.304 + 6.144k um, 13 straps
+     - x = 5.840 + 6.144k um, 14 straps
+
+Every pin keeps its edge, layer, shape and order along its edge: the 218 ``vec_*`` pins on M4 on
+the west edge from y = 10.7 to 99.4 um, the 259 ``m_axis_*`` pins on M4 on the east edge from
+y = 4.8 to 117.7 um, and the 136 others on M5 on the south edge from x = 0.7 to 82.5 um, with
+``clk`` at x = 40.476 um, ``rst_n`` at 40.284 um and ``hclk`` at 31.260 um. Each bank's
+``m_axis_tdata`` bits lie in its quarter of the core's height, bank 0 lowest, the quarters starting
+at y = 1.08 + 30.645b um. Pins stand at least 0.192 um apart on the grade's track phase. The
+straps are 0.544 um wide and span the core's height, with VDD and VSS alternating every 3.072 um.
+
+The reserved M7 tracks keep their phase from the block's origin, x = 0.144 + 0.192m um (433 of
+1,301 tracks at this width), and the DSP core must again place the block with its origin on the
+core's 0.192 um M7 pattern. The derivative's own abstract check holds the abstract's size to the
+layout, each pin to its edge and order, the readout bits to their quarters, the reserved tracks
+free and the straps on the grid above (run compact-signoff).
+
+The trees are built anew, and the DSP core must balance its tree to the derivative's mean insertion
+delays (sign-off, run compact-signoff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 203.4 ps
+     - 151.6 ps
+     - 122.5 ps
+   * - ``hclk``
+     - 70.1 ps
+     - 50.7 ps
+     - 40.0 ps
+
+Power on the workload at TT is 81.75 mW, of which 70.9 mW is the SRAMs' estimate and 2.45 mW
+the clock trees, and leakage at TT is 1.047 mW. The block's own static drop from its M9 pins, with
+3.333 mW for each SRAM, is 1.21% on VDD and 1.27% on VSS, so the core's grid may take 0.79 and 0.73
+points of the 2% on the two rails.
+
+The hand-off folder ``build/compact/handoff/`` holds the same files and checks as release 1.4's:
+GDS, routed netlist with scan, SS and FF parasitics, stand-alone constraints of both modes at
+1 GHz, abstract, Liberty views at SS and FF written one corner to a session, the rules report and
+the spare table with every spare flop's clock arrivals. The block holds 47 islands of spare cells
+with the grade's mix (every logic cell within 12.8 um of an island, and every island within 15 um
+of a logic cell); none is in use. The scan chains are stitched anew, 8 chains of 798 or 799 flops
+(6,390 in all) with one lockup latch, so test patterns must be generated from release 1.5's netlist.
