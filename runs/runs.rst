@@ -452,3 +452,24 @@ spare-layout).
      - 0 (sign-off drc)
      - 52%, 52%, 54.4% and 54.4%
      - 17,823, 18,034, 18,560 and 18,533 synthesized
+   * - `compact-plan <compact-plan.rst>`_
+     - 3dea50a
+     - unit areas of the grade's layout, the derivative's floorplan, grid and scan swap (four
+       floorplans failed first)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 61.6% at the start
+     - 18,533 synthesized
+   * - `compact-layout <compact-layout.rst>`_
+     - 3dea50a
+     - GDS, development build, full sign-off but ``record``, own scripts (pass)
+     - +86.4 (sign-off); +93.6 at global route (flow)
+     - 0
+     - +10.1 (sign-off)
+     - none
+     - 0
+     - 64.1%
+     - 24,714 placed
