@@ -1,5 +1,6 @@
 # the copy's design file is release 1.4's with the copy's folder
 $(BUILD)/design.passed: compact/design.json eco/eco2/design.json
+	@mkdir -p $(@D)
 	sed 's#build/1ghz_eco2/src#$(COMPACT_SRC)#g' eco/eco2/design.json | cmp - compact/design.json
 	touch $@
 
@@ -11,6 +12,7 @@ PIN_ARGS = --table grade/pins.txt --from-die 90.45 135.54 --to-die $(shell sed -
     --margin 1.08
 
 $(BUILD)/pins.passed: grade/pins.txt $(PIN_TABLE) $(FLOW_SETTINGS) scripts/compact_pins.py
+	@mkdir -p $(@D)
 	$(PYTHON) scripts/compact_pins.py $(PIN_ARGS) --source "$(PIN_SOURCE)" --output $(BUILD)/pins.txt
 	cmp $(BUILD)/pins.txt $(PIN_TABLE)
 	touch $@
@@ -64,6 +66,7 @@ $(PNR_DIR)/spare_clocks_%.txt: $(SPARE_CLOCK_INPUTS)
 	    || { tail -n 20 $(PNR_DIR)/spare_clocks_$*.log; exit 1; }
 
 $(CHECKS_DIR)/spares.passed: $(FINAL_DEF) $(SPARE_INPUTS) $(PNR_DIR)/spare_clocks_SS.txt $(PNR_DIR)/spare_clocks_FF.txt
+	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) $(SPARE_ARGS) --report $(CHECKS_DIR)/spares.rpt \
 	    --arrival SS=$(PNR_DIR)/spare_clocks_SS.txt --arrival FF=$(PNR_DIR)/spare_clocks_FF.txt \
 	    --table $(CHECKS_DIR)/spares.tsv
@@ -80,6 +83,7 @@ check-spares-routed: $(CHECKS_DIR)/spares.passed
 UNIT_LEFS = --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF))
 
 unit-areas: build/1ghz/pnr/final.def $(FINAL_DEF) scripts/unit_areas.py
+	@mkdir -p $(BUILD)
 	$(PYTHON) scripts/unit_areas.py --def build/1ghz/pnr/final.def $(UNIT_LEFS) --title "1 GHz grade, routed" \
 	    --output $(BUILD)/unit_areas_grade.rst
 	$(PYTHON) scripts/unit_areas.py --def $(FINAL_DEF) $(UNIT_LEFS) --title "compact derivative, routed" \
