@@ -796,8 +796,11 @@ Findings from reading release 1.3:
      - Measured on the released grade: one island, north0, lies over 15 um (17.7 um) from any logic
        cell, with 12 logic spares and 2 flops; north1, north3 and north2 have 84, 151 and 231 logic
        cells within 15 um, against 500 to 950 in the middle rows. They stay in release 1.4, and the
-       next full implementation places islands only where there are cells.
-     - ``make grade-far-islands`` (run eco2-plan)
+       next full implementation places islands only where there are cells. Release 1.5, the next
+       one, has every island within 15 um of a logic cell, which ``far_islands.py --none`` now
+       holds on its placed and routed layouts.
+     - ``make grade-far-islands`` (run eco2-plan); ``make compact-check-spares`` and
+       ``compact-check-spares-routed`` (runs compact-layout and compact-signoff)
    * - F-3
      - The spare table gives no clock arrival times (SP-11).
      - low

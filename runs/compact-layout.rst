@@ -41,6 +41,9 @@ is in ps, setup at SS in ``func`` and hold at FF, as the flow reports it.
      - all 28 checks passed but ``record``, which needs ``--record`` (run compact-signoff has the
        release build); setup +86.4, hold +10.1
 
+The router writes a congestion map only while overflow is left, and wrote none, so its final
+report (use by layer and the tightest area) stands for the map.
+
 At global route the worst register path at SS ran from ``u_merge.s2_carry[19]`` to
 ``u_merge.s3_inc[37]``, the merge unit's carry into its increment stage, as in the grade, and
 repair took it to +93.6. The picture of the placement (``make compact-place_image``) and of the
