@@ -473,3 +473,13 @@ spare-layout).
      - 0
      - 64.1%
      - 24,714 placed
+   * - `compact-signoff <compact-signoff.rst>`_
+     - 0bce447
+     - release 1.4 against release 1.5, from the sign-off reports of run release-1.5 (both PASS)
+     - +104.3 and +86.4 (sign-off)
+     - 0
+     - +9.8 and +10.1 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 54.4% and 64.1%
+     - 24,824 and 24,714 placed

@@ -47,6 +47,22 @@ henan_hist_1ghz_eco2,setup_slack_ns,0.104274
 henan_hist_1ghz_eco2,synth_cells,18533
 henan_hist_1ghz_eco2,timed_endpoints,28314
 henan_hist_1ghz_eco2,wire_length_um,154409
+henan_hist_compact,bench_cycles,2167
+henan_hist_compact,bench_increments_per_cycle,8
+henan_hist_compact,cell_area_um2,4040.8
+henan_hist_compact,core_area_um2,9942.22
+henan_hist_compact,die_area_um2,10386.9
+henan_hist_compact,excepted_endpoints,724
+henan_hist_compact,exceptions,12
+henan_hist_compact,hold_slack_ns,0.010116
+henan_hist_compact,increments_per_ns,8
+henan_hist_compact,max_delays_ns,11
+henan_hist_compact,period_ns,1
+henan_hist_compact,power_mw,81.7535
+henan_hist_compact,setup_slack_ns,0.086369
+henan_hist_compact,synth_cells,18533
+henan_hist_compact,timed_endpoints,28288
+henan_hist_compact,wire_length_um,151474
 henan_hist_eco1,bench_cycles,2169
 henan_hist_eco1,bench_increments_per_cycle,8
 henan_hist_eco1,cell_area_um2,3819.93
