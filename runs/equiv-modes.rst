@@ -42,6 +42,6 @@ Seen to fail: with one AND gate of the merge adder turned into an OR gate, and w
 SRAM write data pins and the script exited 1. With the checker missing from PATH the script also
 exited 1.
 
-Left out, and listed as a weakness in the README: one-to-one register pairing, glitches on clocks
+Left out, and listed as a weakness in the release notes: one-to-one register pairing, glitches on clocks
 and resets and the clock-domain crossings (left to sign-off's crossing check), scan (``scan_en``
 held at 0 and ``scan_out`` removed from both designs), and the inside of the SRAMs.

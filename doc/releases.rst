@@ -1,0 +1,731 @@
+Henan-HIST release notes
+========================
+
+Henan-HIST, the vector histogram and scatter-add unit of a vision DSP core, has six releases, all
+signed off. Release 1.0 is the design signed off at RTL freeze, and every later release is built
+from an earlier one: release 1.1 as a functional ECO on release 1.0's routed database, release 1.2
+as a 1 GHz speed grade of release 1.1, release 1.3 as that grade with spare cells, release 1.4 as
+a fix in the metal and via layers of release 1.3's layout, and release 1.5 as a compact derivative
+of the 1 GHz part. ``make signoff`` builds them in that order from a clean checkout, except that
+the grade of release 1.3 takes the place of release 1.2's. The run records named here are in
+``runs/``, and their table is ``runs/runs.rst``.
+
+Release 1.0
+-----------
+
+Release 1.0 is the full-size design (8 lanes, 1,024 bins, eight SRAMs), routed to GDS at the
+outline frozen at RTL freeze, with the sign-off configuration ``signoff/henan_hist.toml``. It is
+commit b4b0288. A clean clone of it, with an empty build folder, ran ``make signoff
+SIGNOFF_ARGS=--record`` in 24 minutes: ``SIGNOFF PASS`` (28 checks passed, the others not
+applicable), the project's own scripts all passing, and the hand-off folder written with its checks
+passing. ``signoff run signoff/henan_hist.toml --release`` on the same build passed 29 checks, the
+record check among them, with ``signoff/pending`` empty (run release-1). Later commits change only
+documents and run records. The hand-off views are those of that build, and ``make handoff`` on a
+checkout of the release commit writes them again.
+
+RTL freeze holds from commit 1f65e4d with the outline of 90.45 x 135.54 um (die_area_um2
+12,259.6) around a core of 88.29 x 133.38 um, now one of the limits. Two RTL changes came after
+it, each for a review finding (DR-21 and DR-26), and neither moved the outline. Release 1.1
+changes the RTL only through ``eco/rtl.patch``.
+
+The figures below were measured by run release-1 on commit b4b0288. They equal those of run
+signoff-3 on the same layout (commit 37bd752), which failed one check only: a shift-mode
+``[[crossing]]`` entry still named ``hresetn``, which no longer reaches the core after DR-26. The
+entry was corrected at commit e463e6e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - clock ``clk``
+     - setup slack +80.1 ps at SS, hold slack +8.2 ps at FF, both modes
+   * - throughput
+     - 8.0 per cycle, 7.20 per ns
+   * - instances
+     - 17,823 synthesized cells (6,303 registers); 21,566 placed logic cells
+   * - SRAMs
+     - eight ``fakeregfile_128x64``
+   * - outline
+     - die_area_um2 12,259.6; 51.98% at freeze, 51.02% at the same outline after DR-21
+   * - core skew over flops and SRAM clock pins
+     - 21.3 ps at SS, 12.4 ps at FF (project's script, full parasitics)
+   * - port registers from the mean arrival
+     - 508 registers, none outside (project's script); sign-off clocks check passes
+   * - static IR drop
+     - VDD 1.85%, VSS 1.14% at 3 mW per SRAM
+   * - SLVT share
+     - 4.3% synthesized, 5.0% placed
+   * - reserved M7 tracks, trunk layers, padding
+     - 471 of 1,414 M7 tracks reserved, none used, also in the abstract; no trunk wire off M6 and
+       M7; 7,222 padded instances
+   * - DRC, LVS, routing
+     - sign-off drc, lvs and routing pass; the router left 0 violations
+   * - coverage, mutants
+     - 100% and 100%; 27 of 30 and 18 of 20
+   * - power on the workload (TT)
+     - 73.5 mW, of which 63.9 mW is the SRAMs' estimate
+
+Closed with release 1.0:
+
+- the specification, plan, integration notes, testbench documentation and review table in
+  ``doc/``, every review finding with a named test or run (DR-1 to DR-26, and E-1 to E-3 and K-1
+  to K-5 for release 1.1);
+- the RTL of every unit, with the replay queue sized to its derived bound (DR-21), a range check
+  on ``LANES`` (DR-23) and the fabric reset taken by the core only through a register (DR-26);
+- the testbench of twelve runs and its reference model, 100% line and branch coverage, mutants
+  27 of 30 and 18 of 20 for releases 1.0 and 1.1, and 28 of 30 and 18 of 20 for release 1.2, whose
+  bench runs at 1.000 ns;
+- constraints for both modes, synthesis, floorplan at the frozen outline, power grid, scan,
+  placement, clock trees, routing, the ECO stage, GDS, and the hand-off views with their checks,
+  all rebuilt by ``make signoff``;
+- the project's own scripts on every layout: rules, skew on full parasitics (DR-24), scan shift,
+  four-state reset simulation, floorplan and scan check, abstract and model checks, SLVT share,
+  and the equivalence check from reset (DR-25).
+
+For every release, ``make signoff`` runs these project scripts (rules, skew, scan shift, reset
+simulation on RTL and routed netlist, floorplan and scan check, abstract and model checks, SLVT
+share) and the whole sign-off of the release's configuration.
+
+``make handoff``, which ``make signoff`` calls, writes ``build/handoff/`` from the final routed
+database, for use without this repository's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``henan_hist.gds``
+     - layout with the kit's cells merged; each SRAM an empty cell of its outline
+   * - ``henan_hist.v``
+     - routed netlist with the scan chains
+   * - ``henan_hist_SS.spef``, ``henan_hist_FF.spef``
+     - parasitics; one set of extraction rules serves both corners, so the two files are equal
+   * - ``henan_hist_func.sdc``, ``henan_hist_shift.sdc``
+     - constraints of each mode, with the port budgets resolved; they read no other file
+   * - ``henan_hist.lef``
+     - abstract: size, pins with their layers, obstructions by layer, reserved M7 tracks free
+   * - ``henan_hist_SS.lib``, ``henan_hist_FF.lib``
+     - timing models of mode ``func``, each written in a session of its own corner
+   * - ``rules.rpt``
+     - the manufacturability rules report of the same layout
+   * - ``MANIFEST``
+     - the list of files with checksums, the commit and the results of the hand-off checks
+
+The abstract check, the model check and a fresh read of each mode's constraints run as part of
+every hand-off target. ``make readback`` reads the views back in the timer (run views-readback).
+*Henan-HIST integration notes* tells the DSP core's team how to use them.
+
+The specification's 48,000 instances were an estimate, and the lane count that sizes the design
+is at 8, the largest that still takes a vector of distinct bins in one cycle. The planned size is
+therefore corrected to the measured one: synthesis gives 17,823 cells, 6,303 of them registers
+(run signoff-3), 18,560 for the 1 GHz grade (run grade-signoff) and 18,533 for release 1.4's copy,
+which release 1.5 places in its smaller outline. Nothing is padded and no function is cut.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the kept readout (CTRL bit 2, KEEP) as a functional ECO on the routed database of
+release 1.0. The release's RTL, bench and scripts stay as they are in ``rtl/``, ``tb/`` and
+``flow/``, and ``eco/`` holds the RTL and bench patches, the ECO's scripts and its make include.
+Release 1.1 is built by ``make signoff`` after release 1.0, as an ECO on its routed database, and
+has its own sign-off configuration, ``signoff/henan_hist_eco1.toml``, with the release's limits and
+goals of its own.
+
+Release 1.1 is commit 6061c79. A clean clone of it, beside the lock and with an empty build
+folder, ran ``make signoff SIGNOFF_ARGS=--record`` in 44 minutes: release 1.0 and then the ECO on
+its routed database, each with its project scripts, hand-off folder and sign-off. Both
+configurations gave ``SIGNOFF PASS`` (28 checks for ``henan_hist``, 29 for ``henan_hist_eco1``)
+with every project script passing, and ``signoff run --release`` of each then passed on the same
+build (29 and 30 checks, the record check among them), with nothing pending (run release-1.1). The
+ECO took 555 compare points (11 new registers and 544 write pins of the replica 0 SRAMs), added
+500 cells, removed 220, resized 40 and moved none (run eco1-1). Later commits change only
+documents and run records. The views of release 1.1 are in ``build/eco1/handoff/``, and those of
+release 1.0, which the same build writes again, in ``build/handoff/``.
+
+.. image:: eco1.png
+   :width: 320
+   :alt: placement of the ECO with its added cells in red
+
+The drawing shows the placement of release 1.1: the SRAMs in blue, the cells of release 1.0 in
+grey and the 500 cells that the ECO added in red, drawn larger than they are. It is drawn by
+``make doc/eco1.png`` from run eco1-1's layout.
+
+The figures below were measured by run release-1.1 on commit 6061c79, whose layouts are byte for
+byte those of runs release-1 and eco1-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - clock ``clk``
+     - setup +80.5 ps at SS, hold +8.2 ps at FF, both modes
+   * - ECO timing goals: setup at SS at least +70 ps, hold at FF at least +5 ps
+     - met (+80.5 and +8.2 ps)
+   * - ECO bounds, derived in *Henan-HIST plan* before the run: cells added 1,500, removed 250,
+       moved 0, nets rerouted 3,000
+     - 500 added, 220 removed, 40 resized, 0 moved, 1,421 nets rerouted
+   * - throughput
+     - 8.0 per cycle, 7.20 per ns
+   * - instances
+     - 18,034 synthesized (6,314 registers); 21,846 placed
+   * - outline
+     - the same outline, ports, pins and pin order (sign-off's frozen check)
+   * - core skew over flops and SRAM clock pins
+     - 22.5 ps at SS, 12.9 ps at FF
+   * - port registers from the mean arrival
+     - 508 registers, none outside; sign-off clocks check passes
+   * - static IR drop
+     - VDD 1.85% at 3 mW per SRAM
+   * - SLVT share
+     - 4.1% synthesized, 5.2% placed
+   * - reserved M7 tracks, trunk layers, padding
+     - clean, also in the abstract; 7,233 padded instances
+   * - DRC, LVS, routing
+     - sign-off drc, lvs and routing pass; the router left 0 violations
+   * - coverage, mutants
+     - 100% and 100%; 27 of 30 and 18 of 20
+   * - power on the workload (TT)
+     - 73.7 mW, of which 63.9 mW is the SRAMs' estimate
+
+Closed with release 1.1: the RTL and bench patches, the compare points selected by function, the
+scripted ECO on the routed database (new cells placed with every start cell held, new flops
+scanned, clocked and stitched, incremental routing and repair), its own sign-off configuration
+with a ``[frozen]`` table and bounds, and its own hand-off folder.
+
+Files of release 1.1:
+
+- ``eco/``: ``rtl.patch`` and ``tb.patch``, ``design.json`` of the patched copy, the compare-point
+  script ``cones.py``, the ECO stage ``eco1.tcl`` and the make include ``eco1.mk``;
+- ``runs/eco1-1.rst``: the ECO of release 1.1, with its compare points, cells added and removed,
+  and the figures before and after.
+
+``make eco1-handoff``, which ``make signoff`` also calls, writes the same files as ``make handoff``
+for release 1.1 into ``build/eco1/handoff/`` from the ECO's routed database.
+
+Release 1.2
+-----------
+
+Release 1.2 is a 1 GHz speed grade of release 1.1 for the DSP cluster's faster part, a drop-in at
+the same outline, pins and supply straps, implemented anew from synthesis to GDS by the same flow
+with the settings, constraints and RTL patch in ``grade/``. It is built by ``make signoff`` after
+release 1.1 with its own sign-off configuration, ``signoff/henan_hist_1ghz.toml``.
+
+Release 1.2 is commit 0ba3bb7. A clean clone of it, beside the lock and with an empty build
+folder, ran ``make signoff SIGNOFF_ARGS=--record`` in 77 minutes: release 1.0, the ECO of release
+1.1 on its routed database, and the 1 GHz grade from synthesis to GDS, each with its project
+scripts, hand-off folder and sign-off. The three configurations gave ``SIGNOFF PASS`` (28 checks
+for ``henan_hist``, 29 for ``henan_hist_eco1`` and 29 for ``henan_hist_1ghz``) with every project
+script passing, and the layouts of releases 1.0 and 1.1 are byte for byte those of runs release-1
+and eco1-1. ``signoff run --release`` of each configuration then passed on the same build (29, 30
+and 30 checks, the record check among them), with nothing pending. Two of them had to be run again
+alone after the three side by side ran the machine out of memory (run release-1.2). Later commits
+change only documents and run records. The views of the grade are in ``build/1ghz/handoff/``, and
+those of releases 1.0 and 1.1, which the same build writes again, in ``build/handoff/`` and
+``build/eco1/handoff/``. Since release 1.3, ``make signoff`` builds the grade with spare cells in
+its place, and release 1.2 stays tied to commit 0ba3bb7, which still builds it.
+
+The grade keeps release 1.1's function, ports, pins, outline and M9 supply straps (sign-off's
+frozen check, and the abstract comparison with release 1.1's), and closes at 1.000 ns with setup
++79.4 ps at SS and hold +2.9 ps at FF. Its RTL differs from release 1.1's only in the replica sums'
+prefix adder, and its synthesized and routed netlists are proved equal to release 1.1's RTL. Its
+grid adds M5 straps under the VDD straps over the SRAMs, for a drop of 1.40% at 3.333 mW per SRAM.
+*Henan-HIST integration notes*, section Release 1.2, gives what changes for the DSP core.
+
+.. image:: layout_1ghz.png
+   :width: 480
+   :alt: routed layout of the 1 GHz grade
+
+The picture is the routed layout of the grade (run grade-signoff, commit 0ba3bb7), drawn by
+``make grade-route_image`` and scaled down by ``make GRADE=grade/grade.mk doc/layout_1ghz.png``.
+
+The figures below were measured by run grade-signoff on commit 0ba3bb7, whose grade layout run
+release-1.2 rebuilt byte for byte from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - clock ``clk``
+     - 1.000 ns (1 GHz): setup +79.4 ps at SS, hold +4.2 ps at FF in ``func`` and +2.9 ps in
+       ``shift``
+   * - throughput
+     - 8.0 per cycle, 8.0 per ns (goal 7.99)
+   * - instances
+     - 18,560 synthesized (6,314 registers); 23,580 placed
+   * - outline
+     - release 1.1's outline, ports, pins, pin order and M9 straps (sign-off's frozen check,
+       abstract comparison)
+   * - core skew over flops and SRAM clock pins
+     - 22.6 ps at SS, 14.1 ps at FF
+   * - port registers from the mean arrival
+     - 508 registers within 50 ps (5% of 1.000 ns); sign-off clocks check passes
+   * - static IR drop
+     - VDD 1.40%, VSS 1.27% at 3.333 mW per SRAM
+   * - SLVT share
+     - 3.1% synthesized, 2.3% placed
+   * - reserved M7 tracks, trunk layers, padding
+     - clean, also in the abstract; 6,947 padded instances
+   * - DRC, LVS, routing
+     - sign-off drc, lvs and routing pass; the router left 0 violations
+   * - coverage, mutants
+     - 100% and 100%; 28 of 30 and 18 of 20
+   * - power on the workload (TT)
+     - 81.7 mW, of which 70.9 mW is the SRAMs' estimate; leakage 1.045 mW
+
+Closed with release 1.2: the flow's values moved into settings with release 1.0's defaults (both
+releases rebuilt byte for byte, run settings-rebuild), the baseline timing of release 1.1's layout
+at 1.000 ns grouped by stage (run grade-baseline), the grade's RTL patch (a prefix adder for the
+replica sums), proved equal to release 1.1's RTL on the synthesized and routed netlists, the grid
+derived again for 3.333 mW per SRAM (M5 straps under the VDD straps over the SRAMs), release 1.1's
+pins from a table, the abstract compared with release 1.1's, and the review findings S-1 to S-4 and
+G-1 to G-11.
+
+For the grade, ``make signoff`` also proves the synthesized and routed netlists equal to release
+1.1's RTL and compares the abstract with release 1.1's. ``make grade-TARGET`` runs any target of
+the flow on the grade (``grade-final``, ``grade-checks``, ``grade-handoff``), and ``make
+grade-baseline`` times release 1.1's layout with the grade's constraints. ``make grade-handoff``
+writes the views of release 1.2 into ``build/1ghz/handoff/``, with the constraints at 1 GHz.
+
+Files of release 1.2:
+
+- ``grade/``: ``rtl.patch`` (the prefix adder), ``design.json`` of the grade's copy, the
+  constraints ``func.sdc``, the settings that differ from the release's, the table of release 1.1's
+  pins ``pins.txt`` (generated by ``scripts/pin_table.py``), and the make includes ``grade.mk`` and
+  ``rules.mk``;
+- ``runs/grade-baseline.rst``, ``runs/grade-layout.rst`` and ``runs/grade-signoff.rst``: release
+  1.1's layout at 1.000 ns by stage, each layout and what it decided, and the grade's sign-off with
+  the table against release 1.1.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1 GHz grade built again with 54 islands of spare cells in its floorplan, ready
+for later fixes in the metal and via layers alone, with the same boundary. It is built by ``make
+signoff`` in place of release 1.2's grade, with the same configuration,
+``signoff/henan_hist_1ghz.toml``.
+
+Release 1.3 is commit de87295. A clean clone of that commit ran ``make signoff
+SIGNOFF_ARGS=--record`` in 78 minutes and gave ``SIGNOFF PASS`` for ``henan_hist``,
+``henan_hist_eco1`` and ``henan_hist_1ghz``, with every project script passing (the spare check on
+the routed grade among them). ``--record`` replaced the grade's rows in ``runs/signoff.csv`` with
+release 1.3's. ``signoff run --release`` of each configuration, one after another on the same
+build, then passed with the record check and ``signoff/pending`` empty (run release-1.3). The
+grade's routed DEF is byte for byte that of run spare-signoff (layout of commit 9f89eb7, checks of
+commit 68fb135), and those of releases 1.0 and 1.1 are those of runs release-1 and eco1-1.
+
+The grade keeps release 1.2's boundary, netlist and function, and closes at 1.000 ns with setup
++104.3 ps at SS and hold +9.8 ps at FF in both modes. Every logic cell lies within 12.8 um of an
+island. *Henan-HIST plan*, section Release 1.3, derives the islands, and *Henan-HIST integration
+notes*, section Release 1.3, gives what the DSP core sees. The spare table is
+``build/1ghz/handoff/spares.tsv``.
+
+.. image:: spares.png
+   :width: 400
+   :alt: placement of the grade with its spare islands
+
+The drawing shows the placement of the grade: the SRAMs in blue, the other cells in grey, the
+spare logic and tie cells in red and the spare flops in yellow, drawn larger than they are. It is
+drawn by ``make GRADE=grade/grade.mk doc/spares.png`` from the routed layout.
+
+The figures below were measured by run spare-signoff on the layout of commit 9f89eb7 (checks of
+commit 68fb135), which run release-1.3 rebuilt byte for byte from a clean checkout of commit
+de87295 and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - clock ``clk``
+     - 1.000 ns: setup +104.3 ps at SS, hold +9.8 ps at FF, both modes
+   * - throughput
+     - 8.0 per cycle, 8.0 per ns
+   * - instances
+     - 18,560 synthesized (6,314 registers); 24,824 placed, 756 spares and 108 tie cells among them
+   * - spare islands
+     - 54 islands, every logic cell within 12.8 um (spare check)
+   * - outline
+     - release 1.1's outline, ports, pins, pin order and M9 straps (sign-off's frozen check,
+       abstract comparison)
+   * - core skew over flops and SRAM clock pins
+     - 23.9 ps at SS, 14.5 ps at FF
+   * - port registers from the mean arrival
+     - 508 registers within 50 ps; sign-off clocks check passes
+   * - static IR drop
+     - VDD 1.43%, VSS 1.27% at 3.333 mW per SRAM
+   * - SLVT share
+     - 3.1% synthesized, 2.7% placed
+   * - reserved M7 tracks, trunk layers, padding
+     - clean, also in the abstract; 7,114 padded instances, spares among them
+   * - DRC, LVS, routing
+     - sign-off drc, lvs and routing pass; the router left 0 violations
+   * - coverage, mutants
+     - 100% and 100%; 28 of 30 and 18 of 20, as release 1.2 (same RTL)
+   * - power on the workload (TT)
+     - 81.85 mW, of which 70.9 mW is the SRAMs' estimate; leakage 1.046 mW
+
+Closed with release 1.3:
+
+- spare islands as a flow setting, off by default (releases 1.0 and 1.1 rebuilt byte for byte, run
+  spare-layout);
+- 54 islands placed by region from the floorplan's own objects with the count derived from the
+  planned reach (run spare-plan), 756 spares and 108 tie cells, and spare flops clocked, scanned
+  and on ``hclk`` near the register slave;
+- the spare check on the placed grade in CI and on the routed one in ``make signoff`` with seven
+  cases, and the spare table in the hand-off folder;
+- the grade's hold at FF raised from +2.9 to +9.8 ps at its cause, the overflow of release 1.2 read
+  again, and the tools' verdict lines moved into ``tools/``;
+- the review findings SP-1 to SP-11 and R-1 to R-4;
+- after the release, ``make released-check``, which compares each rebuilt layout with its released
+  checksum (SP-10), and a trial metal-only change made from two spares on the released grade with
+  no cell added or moved, proved against the changed RTL (run metal-trial, SP-7; its target was
+  retired with release 1.4).
+
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS bit 7, CORE_RESET, to the 1 GHz part (*Henan-HIST interface*, Registers
+and Resets), as a fix in the metal and via layers of release 1.3's routed layout with every cell of
+the base layers in its place. The gate table ``eco/eco2/gates.tsv`` connects five logic spares and
+the ``hclk`` spare flop of island south2 to eight nets of the released layout, each found in the
+released netlist by its function over named registers and ports (*Henan-HIST plan*, section
+Release 1.4). Only the table's 14 nets are routed
+again, and every cell, place and fill cell of release 1.3 stays, which sign-off's frozen check
+confirms against release 1.3's routed DEF. The routed change is proved equal to the RTL of release
+1.3's copy with ``eco/eco2/rtl.patch``, and the released netlist is found different from it.
+Timing, skew, IR drop and power are release 1.3's: setup +104.3 ps at SS and hold +9.8 ps at FF
+in both modes, and the new register has +29.2 ps of hold at FF and +836.5 ps of setup at SS in the
+flow's timer (run eco2-layout). *Henan-HIST integration notes*, section Release 1.4, gives what
+the DSP core and its driver see.
+
+Release 1.4 is built by ``make signoff`` after release 1.3, on its routed database, with its own
+configuration, ``signoff/henan_hist_1ghz_eco2.toml``. It is commit b6d9b55. A clean clone of it
+ran ``make signoff SIGNOFF_ARGS=--record`` in 112 minutes and gave ``SIGNOFF PASS`` for
+``henan_hist``, ``henan_hist_eco1``, ``henan_hist_1ghz`` and ``henan_hist_1ghz_eco2``, with every
+project script passing, the change's frozen check and goals (0 cells changed, 14 nets rerouted)
+among them. ``--record`` added release 1.4's rows to ``runs/signoff.csv``. ``signoff run
+--release`` of each configuration, one after another on the same build, then passed with the
+record check and ``signoff/pending`` empty (run release-1.4). The layouts of releases 1.0, 1.1 and
+1.3 are byte for byte their released ones, and ``runs/released.sha256`` now holds release 1.4's as
+well. Release 1.3 stays tied to commit de87295, whose layout release 1.4's build rebuilt byte for
+byte.
+
+Later commits change documents, run records and the tools' log excerpts, and make two script
+changes (commits cbb96b5 and 51499bd). The fault script, which ``make signoff`` does not run,
+calls the simulator through ``tools/``, and release 1.4's floorplan check gets a target of its
+own. At b6d9b55 that check's shared target name made ``make signoff`` also place the copy's
+synthesized netlist once, which the check does not read. With its own target the check passed on
+the development build, reading the same files (run release-1.4). The views of release 1.4 are in
+``build/1ghz_eco2/handoff/``.
+
+.. image:: eco2.png
+   :width: 400
+   :alt: placement of release 1.4 with the used spares and the routed-again nets
+
+The drawing shows the placement of release 1.4 like that of release 1.3, with the six spares in
+use in green, framed, and the wires of the 14 nets routed again in magenta, south of the bottom
+row of SRAMs. It is drawn by ``make GRADE=eco/eco2/eco2.mk doc/eco2.png`` from the layout of run
+eco2-layout.
+
+The figures below were measured by run eco2-signoff on the build of run release-1.4 (commit
+b6d9b55), whose layout is that of the development build of run eco2-layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - clock ``clk``
+     - 1.000 ns: setup +104.3 ps at SS, hold +9.8 ps at FF, both modes; new register +29.2 ps of
+       hold at FF (flow)
+   * - ECO bounds, derived in *Henan-HIST plan* before the run
+     - 0 cells added, removed, resized and moved, 14 nets rerouted (bounds 0 and 14, from the gate
+       table)
+   * - throughput
+     - 8.0 per cycle, 8.0 per ns
+   * - instances
+     - release 1.3's 24,824 placed cells; 18,533 synthesized (6,315 registers) for the proofs only
+   * - spare islands
+     - 54 islands; 5 logic spares and 1 flop of south2 in use, 750 spares free
+   * - outline
+     - release 1.3's outline, ports, pins, pin order, clock tree and base layers (sign-off's frozen
+       check), abstract equal to release 1.3's
+   * - core skew over flops and SRAM clock pins
+     - 23.9 ps at SS, 14.5 ps at FF
+   * - port registers from the mean arrival
+     - 508 registers within 50 ps; sign-off clocks check passes
+   * - static IR drop
+     - VDD 1.43%, VSS 1.27% at 3.333 mW per SRAM
+   * - SLVT share
+     - 2.9% synthesized (the copy), 2.7% placed
+   * - reserved M7 tracks, trunk layers, padding
+     - clean, also in the abstract; 7,114 padded instances
+   * - DRC, LVS, routing
+     - sign-off drc, lvs and routing pass; the router left 0 violations
+   * - coverage, mutants
+     - 100% and 100%; 28 of 30 and 18 of 20 (the copy's bench, with the new run)
+   * - power on the workload (TT)
+     - 81.85 mW, of which 70.9 mW is the SRAMs' estimate; leakage 1.046 mW
+
+Closed with release 1.4:
+
+- STATUS bit 7 in the interface (values after each reset, requests that meet, revisions), and the
+  review findings M-1 to M-5, N-1 to N-9 and F-1 to F-3;
+- the plan's gate table from nets traced by function in the released netlist, with its two
+  next-state nets proved before any layout run (run eco2-plan);
+- the RTL and bench patches with the directed cases of M-2, and 14 hand-made faults all caught
+  (run eco2-faults);
+- the scripted metal-only stage on the released database after its checksum check, 14 nets routed
+  again, no cell changed, no timing repair needed (run eco2-layout);
+- the change's configuration with its frozen table and goals;
+- the spare check with the used spares and its two new bad cases, and the spare table with clock
+  arrivals at SS and FF (SP-11, F-3);
+- the proofs of the routed change against the copy's RTL and of the released netlist's difference;
+- the trial target and the project's base-layer comparison retired (F-1), and the islands far from
+  logic counted (F-2).
+
+For release 1.4, ``make signoff`` proves the routed netlist equal to the copy's RTL and the
+released netlist different from it, compares the abstract with release 1.3's and runs the spare
+check with the gate table's spares in use. ``make eco2-TARGET`` runs a target of the flow for
+release 1.4 in ``build/1ghz_eco2/`` (``eco2-trace``, ``eco2-estimate``, ``eco2-eco-layout``,
+``eco2-checks``, ``eco2-handoff``). Its layout stage first checks the released grade's DEF against
+its checksum. ``make eco2-handoff`` writes the views of release 1.4 into
+``build/1ghz_eco2/handoff/``, with the spare table marking the used spares and giving every spare
+flop's clock arrival at SS and FF. ``eco/eco2/run_faults.sh FOLDER`` runs the hand-made faults of
+release 1.4 (run eco2-faults).
+
+Files of release 1.4:
+
+- ``eco/eco2/``: ``rtl.patch`` and ``tb.patch`` on the grade's copy, ``design.json`` of that copy,
+  the gate table ``gates.tsv``, the trace script ``trace.py``, the timing estimate
+  ``estimate.tcl``, the stage ``metal_eco.tcl``, the hand-made faults in ``faults/`` with
+  ``run_faults.sh``, and the make includes ``eco2.mk`` and ``rules.mk``;
+- ``runs/eco2-plan.rst``, ``runs/eco2-layout.rst`` and ``runs/eco2-faults.rst``: the gate table's
+  nets and timing estimate, the layout run, and the faults.
+
+Release 1.5
+-----------
+
+Release 1.5 is the compact derivative of the 1 GHz part for a smaller slot: release 1.4's function,
+RTL and bench (the copy made by the same five patches), placed and routed anew from synthesis to
+GDS in an outline of 454 rows by 1,502 sites, a die of 83.268 x 124.74 um (10,386.9 um2, 15% below
+the 12,259.6 um2 of releases 1.0 to 1.4), with every other target of the 1 GHz part kept. Its start
+utilization is its own, 61.5% (61.6% measured), because the specification's 52% belongs to the
+earlier slot (C-1). The SRAMs keep the grade's arrangement and column steps, with 1 um halos on the
+array's outer sides and 2 um where SRAMs face each other, and the columns and rows are placed from
+the cell area of each unit on the grade's layout (*Henan-HIST plan*, section Release 1.5). Pins
+keep the grade's edges and order at new positions, and the grid is the grade's with its first strap
+at 7.376 um. It is a new footprint rather than a drop-in (*Henan-HIST integration notes*, section
+Release 1.5) and does not replace releases 1.2 to 1.4. Its settings, pin table and make include
+are in ``compact/``.
+
+The first layout met every target (run compact-layout): no overflow at global route, 0 router
+violations, setup +86.4 ps at SS and hold +10.1 ps at FF in both modes, core skew 29.0 and 15.5 ps,
+drop 1.21% and 1.27%, and 47 spare islands with every logic cell within 12.8 um of one and every
+island within 15 um of a logic cell. Its synthesized, placed and routed netlists are proved equal to
+release 1.4's RTL, and its abstract passes the check of its own footprint. The four floorplans that
+failed before it, on the west strip's width and on row cutting by side, are in run compact-plan.
+Its views are in ``build/compact/handoff/``.
+
+Release 1.5 is built by ``make signoff`` after release 1.4, from synthesis to GDS, with its own
+configuration, ``signoff/henan_hist_compact.toml``. It is commit 0bce447. A clean clone of it ran
+``make signoff SIGNOFF_ARGS=--record`` in 141 minutes and gave ``SIGNOFF PASS`` for
+``henan_hist``, ``henan_hist_eco1``, ``henan_hist_1ghz``, ``henan_hist_1ghz_eco2`` and
+``henan_hist_compact``, with every project script passing. ``--record`` added release 1.5's rows
+to ``runs/signoff.csv``. ``signoff run --release`` of each configuration, one after another on the
+same build, then passed with the record check and ``signoff/pending`` empty (run release-1.5). The
+layouts of releases 1.0, 1.1, 1.3 and 1.4 are byte for byte their released ones, release 1.5's is
+that of run compact-layout, and ``runs/released.sha256`` now holds it as well. Later commits change
+only documents, run records and the tools' log excerpts.
+
+.. image:: compact.png
+   :width: 480
+   :alt: routed layouts of the 1 GHz grade and of the compact derivative at one scale
+
+The drawing shows the grade's routed layout (release 1.3, whose cells release 1.4 keeps; left) and
+release 1.5's (right) at one scale, with the SRAMs in blue, the other cells in grey and the spare
+islands in red and yellow. It is drawn by ``make GRADE=compact/compact.mk doc/compact.png`` from
+the development build of run compact-layout, whose layout release 1.5 rebuilt unchanged.
+
+The figures below were measured by run compact-signoff on the build of run release-1.5 (commit
+0bce447), whose layout is that of the development build of run compact-layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - clock ``clk``
+     - 1.000 ns: setup +86.4 ps at SS, hold +10.1 ps at FF, both modes
+   * - throughput
+     - 8.0 per cycle, 8.0 per ns
+   * - instances
+     - 18,533 synthesized (6,315 registers), release 1.4's copy; 24,714 placed, 658 spares and 94
+       tie cells among them
+   * - spare islands
+     - 47 islands, every logic cell within 12.8 um and every island within 15 um of a logic cell
+       (spare check both ways)
+   * - outline
+     - its own slot of 10,300 to 10,400 um2: 83.268 x 124.74 um, die_area_um2 10,386.9; 61.6% at
+       the start against its own 61.5%, 64.1% placed (C-1)
+   * - core skew over flops and SRAM clock pins
+     - 29.0 ps at SS, 15.5 ps at FF
+   * - port registers from the mean arrival
+     - 508 registers within 50 ps; sign-off clocks check passes
+   * - static IR drop
+     - VDD 1.21%, VSS 1.27% at 3.333 mW per SRAM
+   * - SLVT share
+     - 2.9% synthesized, 2.9% placed
+   * - reserved M7 tracks, trunk layers, padding
+     - 433 of 1,301 M7 tracks reserved, none used, also in the abstract; 7,089 padded instances
+   * - DRC, LVS, routing
+     - sign-off drc, lvs and routing pass; the router left 0 violations
+   * - coverage, mutants
+     - 100% and 100%; 28 of 30 and 18 of 20 (release 1.4's copy and bench)
+   * - power on the workload (TT)
+     - 81.75 mW, of which 70.9 mW is the SRAMs' estimate; leakage 1.047 mW
+
+Closed with release 1.5:
+
+- the plan before any layout run (slot, start utilization of 61.5%, cell area by unit measured on
+  the grade's layout, outline in whole rows and sites, regions, halos by side, pins, grid, spares,
+  hold margin, CI; run compact-plan), the review findings C-1 to C-4 and H-1, the interface
+  revision and the integration notes;
+- the flow's new settings with the earlier releases' defaults (their floorplan, grid and scan-swap
+  DEFs rebuilt byte for byte), and the derivative's make include, settings, design file and
+  generated pin table, each checked by make;
+- the layout, which met every target at its first attempt (run compact-layout), and the proofs of
+  the synthesized, placed and routed netlists against release 1.4's RTL;
+- the spare reach both ways, with no island beyond 15 um of a logic cell (F-2), and the abstract
+  check of its own footprint with nine bad cases;
+- the picture beside the grade's;
+- the clean-checkout sign-off of the five configurations with ``--record`` and ``--release`` (run
+  release-1.5), with release 1.5's rows in ``runs/signoff.csv`` and its layout in
+  ``runs/released.sha256``.
+
+For release 1.5, ``make signoff`` proves the synthesized, placed and routed netlists equal to
+release 1.4's RTL, checks the abstract against its own footprint, and runs the spare check with the
+islands' reach both ways. ``make compact-TARGET`` runs any target on release 1.5 in
+``build/compact/`` (``compact-final``, ``compact-checks``, ``compact-handoff``,
+``compact-unit-areas``, ``compact-ir-estimate``).
+
+Files of release 1.5:
+
+- ``compact/``: ``design.json`` of release 1.4's copy in ``build/compact`` (checked against release
+  1.4's by ``make compact-design-file``), the settings that differ from the flow's, the pin table
+  ``pins.txt`` (generated by ``scripts/compact_pins.py`` from the grade's and checked by ``make
+  compact-pin-table``), and the make includes ``compact.mk`` and ``rules.mk``;
+- ``runs/compact-plan.rst``, ``runs/compact-layout.rst`` and ``runs/compact-signoff.rst``: unit
+  areas, outline and regions, the layout judged by stage, and its sign-off with the table against
+  release 1.4.
+
+Known weaknesses and open items
+-------------------------------
+
+Two items stay open:
+
+- the weaknesses below; none of them fails a check, and the equivalence check's left-out parts
+  (register pairing and the glitch and crossing rule, which gave no answer in CI's time) are the
+  one item of the post-freeze review that is closed only in part (DR-25);
+- of release 1.3's review, SP-7 in part: a change of release 1.1's size would not fit the spares;
+  release 1.4, a change of a few gates and one register, was made and checked in full on the
+  development build.
+
+The known weaknesses of releases 1.0 to 1.5 are:
+
+- Five mutants of the draw survive (5, 12, 23, 99 and 108): a link-up level that changes only wait
+  states shortly after a core reset, an SRAM read enable whose data is never used, a queue clock
+  enable that adds idle writes, a readout setting that cannot change during a READOUT, and the
+  second stage of a reset synchronizer. *Henan-HIST testbench* states for each why no port or
+  register shows it. Sign-off proves three further mutants equivalent (6, 90 and 107) and leaves
+  them out of the counts.
+- The core's capture of the fabric reset shows at no port: with its register held at 1, the
+  core's handshake ends fall about two core cycles later after a fabric reset, which the interface
+  leaves open, and every run passes (run glitch-probe).
+- The equivalence check runs from reset in both directions and from any state, but with
+  registers unpaired (the lockup latch and six constant allocator registers have no partner),
+  with glitches and crossings left to sign-off's crossing check, with ``scan_en`` held at 0, and
+  with the SRAMs compared at their pins (run equiv-modes).
+- Sign-off's ``clock_skew_ns`` figure (149 ps, 158 ps on the grade) matches the spread from the
+  ``hclk`` registers to the latest ``clk`` register and is judged by no bar. The core skew target is measured by
+  ``scripts/check_skew.tcl``.
+- The abstract keeps every shape as drawn (34 MB), so that no merged shape closes a reserved M7
+  track. It has not been routed over at a top level.
+- The ECO's compare points are selected by random simulation of 4,096 patterns, and its cones
+  end at routed nets whose simulated function matches. A difference that shows only under a rare
+  condition could be missed there; sign-off's equiv and rtl checks prove the final netlist
+  against the patched RTL, and passed on run eco1-1.
+- The ECO adds about 20,000 um of wire (the 256 replica sums run from the readout to the four
+  replica 0 SRAMs), and 146 of its new cells were legalized more than 12 rows from their targets
+  because the release's rows are full near the SRAM pins; timing closed with +80.5 ps all the same.
+- Of 13 hand-made faults of the kept readout, one (the replica 0 zero write left on under KEEP)
+  shows at no port, because the fold overwrites the word two edges later; only an RTL assertion
+  catches it (run eco1-mutants). Sign-off's draw put no mutant in the new logic.
+- The bench of release 1.1 has no fabric reset during a kept readout (the review found that case
+  to hold) and does not check wait states on a write of KEEP alone while the channel is held.
+- Release 1.2's hold at FF stays thin in its own layout (+2.9 ps), and its records gave one track
+  of global-route overflow that its released layout does not have (run spare-layout). Release 1.3
+  raises hold to +9.8 ps by an ECO margin, which costs 529 buffers (0.3% of the cell area). The
+  flow reads the constraints before the parasitics, so the register that the port budgets refer to
+  differs from sign-off's, by up to 3.6 ps of hold.
+- The spares of release 1.3 serve a fix of a few gates and up to two registers within 15 um, and
+  a change of release 1.1's size would not fit (SP-7). ``make released-check``, which
+  ``make signoff`` runs last (SP-10), came after the release commit de87295: it was run on that
+  commit's release build, not within its clean-checkout ``make signoff``.
+- Island north0 lies 17.7 um from the nearest logic cell and serves none (12 logic spares and two
+  flops), and north1 to north3 have 84 to 231 logic cells within 15 um against 500 to 950 in the
+  middle rows (F-2, run eco2-plan). They stay, because release 1.4 keeps the base layers.
+  Release 1.5 has no island farther than 15 um from a logic cell; its sparsest island has 298
+  logic cells within 15 um.
+- Release 1.4's proofs find the spare flop's partner only when the proof's copy of the netlist
+  names it after the RTL register: without that, both jobs ended without an answer. Its trace
+  proves the two new next-state nets over their whole support before the layout run, and both
+  jobs then prove the whole routed netlist.
+- Release 1.4's copy leaves out the grade's second seed of reset_core to stay at sign-off's twelve
+  runs; the fault script still runs it. Sign-off's mutant draw put no mutant in the new lines,
+  which the 14 hand-made faults stand in for, in the four-state simulator only.
+- CORE_RESET is set at the first or second ``hclk`` edge after ``rst_n`` falls, because the core
+  reset reaches it asynchronously through the synchronizer's clear, as it reaches CORE_IN_RESET
+  and ABORTED (N-1). The bench drives ``rst_n`` at several phases but does not time it, and its
+  model expects the bit from the first edge, which zero-delay runs give; a bench with the wider
+  window was run but is not in release 1.4 (run eco2-faults). The bench's windows do not model a
+  power-up with ``hresetn`` held past the core's clear of all bins, where the bit reads 1 (N-2).
+- The flow gives an island's first spare flop to ``hclk`` on the global placement, and the spare
+  check judges it on the routed one, taking either clock for an island within 1 um of the 15 um
+  bound (strip2, 15.5 um). The ``dont_touch`` marks of logic spares are not in the DEF; the spare
+  check sees only that every spare keeps its master, place and orientation.
+- The grid of the grade was chosen with an estimate that loads only the SRAMs and the cells at the
+  default activity (run grade-layout). Sign-off's drop is 1.40%, now worst at a clock buffer, and
+  the kit's DRC deck checked the split vias on one window only before sign-off's drc, which
+  samples 36 of 140 windows, passed.
+- The grade's pins come from a table generated from release 1.1's routed DEF; ``make signoff``
+  writes it again and compares. The grade's equivalence runs share the release's left-out parts,
+  with release 1.1's RTL as the reference.
+- The two hand-off SPEF files are equal, because the kit gives one set of extraction rules. No TT
+  and no shift-mode timing model is written. The models carry plain arcs from ``rst_n``, whose
+  exceptions the DSP core's top must apply itself, and the hand-off ``shift`` constraints time
+  only the registers outside clock gates in plain OpenSTA (run views-readback).
+- Release 1.5's region plan took the grade's placed demand per region. The unit areas give an
+  unnamed cell the unit that its output cone reaches first, a rule checked only by comparing the
+  mean positions of each unit's named and unnamed cells. The plan expected about 1.7% of drop from
+  the area ratio; sign-off measured 1.21% on VDD, so the scaling overstated it, and the grid was not
+  narrowed for it.
+- Release 1.5 keeps the grade's hold margins of 10 ps and spends 3,047 hold buffers (235 um2, the
+  grade 2,927), because its outline fits with them; the margin lever, down to 5 ps, was not tried.
+  Its setup at SS is +86.4 ps, 18 ps under the grade's, after the ECO stage's 529 hold buffers took
+  15 ps from the routed layout's +96.3 ps.
+- Release 1.5's abstract check takes the pin order from the grade's table, from which the
+  derivative's pin table is generated, so both follow one source. Its strap check reads the plan's
+  origin from the derivative's settings. The islands' reach to logic is measured from each
+  island's centre to cell centres (``far_islands.py``).
+- CI runs release 1.5's flow only through global placement; its routed layout, proofs and sign-off
+  run in ``make signoff``.
