@@ -140,6 +140,90 @@ proc hang_on_register_tree {macro pins port leaves target buffer_cell reach_um} 
     [$macro getName] $name [$best getName] [get_property $probe arrival_max_rise] $target]
 }
 
+# the clock gate that alone drives an SRAM clock pin, with its clock input on the port's net
+proc sram_clock_gate {pin port} {
+  set net [$pin getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [[$driver getMTerm] getName] ne "GCLK"} {
+    stop "[[$pin getInst] getName]/[[$pin getMTerm] getName] is not driven by a clock gate"
+  }
+  if {[llength [$net getITerms]] != 2} {
+    stop "the gate on [[$pin getInst] getName]/[[$pin getMTerm] getName] drives more than the pin"
+  }
+  set gate [$driver getInst]
+  if {[[[$gate findITerm CLK] getNet] getName] ne $port} {
+    stop "[$gate getName] is not on $port"
+  }
+  return $gate
+}
+
+# a gated SRAM clock pin: its gate, at the given size, stands just outside the halo facing the pin
+# and is fed from the ungated tree net nearby whose arrival at the pin, through the gate, comes
+# nearest the registers' mean. The gate is slower than a buffer, so the nets one level above the
+# leaves are tried too.
+proc hang_gate_on_register_tree {macro pin gate port leaves target gate_cell reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [expr {round($reach_um * $dbu)}]
+
+  set feeds {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      continue
+    }
+    set nets [list [[$leaf findITerm A] getNet] [[$leaf findITerm Y] getNet]]
+    set parent [net_driver [lindex $nets 0]]
+    if {$parent ne "" && [[$parent getInst] findITerm A] ne "NULL"} {
+      lappend nets [[[$parent getInst] findITerm A] getNet]
+    }
+    foreach net $nets {
+      if {[lsearch -exact $feeds $net] < 0} {
+        lappend feeds $net
+      }
+    }
+  }
+  if {[llength $feeds] == 0} {
+    stop "no ungated leaf of the $port tree within $reach_um um of [$macro getName]"
+  }
+
+  set master [[ord::get_db] findMaster $gate_cell]
+  if {$master eq "NULL"} {
+    stop "no cell $gate_cell"
+  }
+  $gate swapMaster $master
+  set macro_box [$macro getBBox]
+  set gap [expr {round(($::macro_halo + 1.0) * $dbu)}]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMax] + $gap}]
+  } else {
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  }
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+
+  set probe [get_pins "[$macro getName]/[[$pin getMTerm] getName]"]
+  set best ""
+  foreach feed $feeds {
+    [$gate findITerm CLK] connect $feed
+    estimate_parasitics -placement
+    set error [expr {abs([get_property $probe arrival_max_rise] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $feed
+      set best_error $error
+    }
+    [$gate findITerm CLK] disconnect
+  }
+  [$gate findITerm CLK] connect $best
+  estimate_parasitics -placement
+  puts [format "%s/%s: gate %s fed from %s, %.1f ps against the registers' mean of %.1f ps" \
+    [$macro getName] [[$pin getMTerm] getName] [$gate getName] [$best getName] \
+    [get_property $probe arrival_max_rise] $target]
+}
+
 # a clock whose port still drives register clock pins gets one buffer there
 proc give_tree {port buffer_cell} {
   set block [ord::get_db_block]
@@ -154,6 +238,26 @@ proc give_tree {port buffer_cell} {
     puts "$port drives $sinks clock pins directly: buffered at the port"
     insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name ${port}_root -net_name ${port}_root
   }
+}
+
+# the root buffer that a clock port alone drives, moved so that its input stands over the pin. The
+# router takes a net of a micron or two on the lower layers, and beyond pin access that breaks the
+# trunk rule.
+proc root_over_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    stop "$port drives [llength $loads] pins, not one root buffer"
+  }
+  set root [[lindex $loads 0] getInst]
+  set port_box [$bterm getBBox]
+  set pin_box [[lindex $loads 0] getBBox]
+  lassign [$root getLocation] x y
+  set offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $x}]
+  set x [expr {([$port_box xMin] + [$port_box xMax]) / 2 - $offset}]
+  $root setLocation $x $y
+  puts "[$root getName]: input moved over the $port pin"
 }
 
 # worst slack and clock skew in each scene

@@ -11,8 +11,10 @@ set block [ord::get_db_block]
 
 # the SRAM clock pins leave the net before the tree is built and join the register tree after it,
 # because the tree builder would give them a macro tree of their own, clocked apart from the
-# pipeline flops that talk to them.
+# pipeline flops that talk to them. Where each pin has a clock gate of its own, the gate's clock
+# input leaves the net instead.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
     continue
@@ -20,13 +22,21 @@ foreach inst [$block getInsts] {
   set pins {}
   foreach name {rclk wclk} {
     set iterm [$inst findITerm $name]
-    if {[[$iterm getNet] getName] ne "clk"} {
-      stop "[$inst getName]/$name is not on clk"
+    if {$sram_gate_cell eq ""} {
+      if {[[$iterm getNet] getName] ne "clk"} {
+        stop "[$inst getName]/$name is not on clk"
+      }
+      $iterm disconnect
+      lappend pins $iterm
+      continue
     }
-    $iterm disconnect
-    lappend pins $iterm
+    set gate [sram_clock_gate $iterm clk]
+    [$gate findITerm CLK] disconnect
+    lappend sram_gates $inst $iterm $gate
   }
-  lappend sram_clocks $inst $pins
+  if {$sram_gate_cell eq ""} {
+    lappend sram_clocks $inst $pins
+  }
 }
 
 # clock tree: LVT buffers, wires estimated on M5 between the trunk and leaf layers
@@ -45,10 +55,16 @@ set register_mean [register_mean_arrival clk]
 foreach {inst pins} $sram_clocks {
   hang_on_register_tree $inst $pins clk $leaves $register_mean BUFx12f_ASAP7_75t_L 30.0
 }
+foreach {inst pin gate} $sram_gates {
+  hang_gate_on_register_tree $inst $pin $gate clk $leaves $register_mean $sram_gate_cell 30.0
+}
 
 # a clock the builder left without a tree gets one buffer at its port
 foreach port {clk hclk} {
   give_tree $port BUFx4_ASAP7_75t_L
+}
+foreach port $clock_roots_over_ports {
+  root_over_port $port
 }
 detailed_placement
 check_placement -verbose

@@ -39,6 +39,13 @@ set place_density 0.62
 # threshold voltages: cell patterns that timing repair may not use, besides the delay cells
 set repair_dont_use {}
 
+# clock tree
+# size of the clock gate that the tree stage places beside each gated SRAM clock pin; left empty,
+# the SRAM clock pins are on the core clock and get a buffer beside them
+set sram_gate_cell {}
+# clock ports whose root buffer is moved to stand with its input over the port's pin
+set clock_roots_over_ports {}
+
 # timing repair margins in ps
 set tree_setup_margin 10
 set tree_hold_margin 5
@@ -66,7 +73,9 @@ set spare_reach 15
 # reach in um over the free core area that the island points are spread for
 set spare_plan_reach 13
 
-# a speed grade's own values, by stage, in the file that FLOW_SETTINGS names
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
+# a speed grade's own values, by stage, in the files that FLOW_SETTINGS names, later files last
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    source $settings_file
+  }
 }

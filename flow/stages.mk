@@ -3,7 +3,7 @@ PNR_KIT = $(FLOW_HOME)/platforms/asap7
 PNR_SDC = $(FUNC_SDC)
 PNR_COMMON = flow/kit.tcl flow/checks.tcl flow/settings.tcl $(FLOW_SETTINGS) $(filter-out $(PNR_SDC),$(SDC_INPUTS))
 PNR_ENV = PLATFORM_DIR=$(PNR_KIT) FLOW_DIR=flow RESULTS_DIR=$(PNR_DIR) \
-    NETLIST=$(SYNTH_NETLIST) SDC_FILES="$(PNR_SDC)" FLOW_SETTINGS=$(FLOW_SETTINGS)
+    NETLIST=$(SYNTH_NETLIST) SDC_FILES="$(PNR_SDC)" FLOW_SETTINGS="$(FLOW_SETTINGS)"
 
 # each stage reads the database of the one before and writes its own, with a DEF beside it.
 # $(1) stage name, $(2) script, $(3) inputs besides the common scripts
