@@ -138,8 +138,9 @@ doc/layout.png: $(PNR_DIR)/route.png
 
 # SIGNOFF_ARGS passes --record or --release to the sign-off runs. Release 1.0 is built and signed
 # off first, then the ECO on its routed database, then the 1 GHz grade, which starts from the ECO's
-# layout and abstract, then the metal-only change on the grade's routed database, and last the
-# compact derivative, whose plan reads the grade's layout.
+# layout and abstract, then the metal-only change on the grade's routed database, the compact
+# derivative, whose plan reads the grade's layout, and last its low-power part, whose frozen pins are
+# the compact derivative's.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -148,6 +149,7 @@ signoff:
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory eco2-signoff
 	$(MAKE) --no-print-directory compact-signoff
+	$(MAKE) --no-print-directory lowpower-signoff
 	$(MAKE) --no-print-directory released-check
 
 # each rebuilt routed layout against the checksum of its released layout, so that a metal-only fix
@@ -190,5 +192,14 @@ compact-signoff:
 compact-%:
 	$(COMPACT_MAKE) $*
 
-.PHONY: synth equiv early bench ci signoff signoff-release released-check grade-signoff eco2-signoff compact-signoff tools-present FORCE
+# the compact part with power recovered, placed and routed anew by the same rules in a folder of its own
+LOWPOWER_MAKE = $(MAKE) --no-print-directory GRADE=lowpower/lowpower.mk
+
+lowpower-signoff:
+	$(LOWPOWER_MAKE) signoff-lowpower
+
+lowpower-%:
+	$(LOWPOWER_MAKE) $*
+
+.PHONY: synth equiv early bench ci signoff signoff-release released-check grade-signoff eco2-signoff compact-signoff lowpower-signoff tools-present FORCE
 FORCE:

@@ -1,7 +1,7 @@
 # the copy's design file is release 1.4's with the copy's folder
-$(BUILD)/design.passed: compact/design.json eco/eco2/design.json
+$(BUILD)/design.passed: $(DESIGN) eco/eco2/design.json
 	@mkdir -p $(@D)
-	sed 's#build/1ghz_eco2/src#$(COMPACT_SRC)#g' eco/eco2/design.json | cmp - compact/design.json
+	sed 's#build/1ghz_eco2/src#$(COMPACT_SRC)#g' eco/eco2/design.json | cmp - $(DESIGN)
 	touch $@
 
 design-file: $(BUILD)/design.passed
@@ -48,7 +48,7 @@ equiv-routed: $(ROUTED_EQUIV_DIR)/passed
 
 # spare islands: the placed layout in CI, the routed one at sign-off with every spare flop's clock
 # arrival for the hand-off's table. Islands stand only where logic lies, so the reach holds both ways.
-SPARE_ARGS = --start $(PNR_DIR)/3_scan_swap.def --settings flow/settings.tcl --settings $(FLOW_SETTINGS) \
+SPARE_ARGS = --start $(PNR_DIR)/3_scan_swap.def --settings flow/settings.tcl $(addprefix --settings ,$(FLOW_SETTINGS)) \
     --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF))
 SPARE_INPUTS = $(PNR_DIR)/3_scan_swap.def flow/settings.tcl $(FLOW_SETTINGS) scripts/check_spares.py scripts/far_islands.py
 ISLAND_REACH = --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) --bound 15 --none
@@ -103,6 +103,7 @@ $(VIEWS_DIR)/abstract_own.passed: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DEF) $(PIN_T
 
 abstract-own: $(VIEWS_DIR)/abstract_own.passed
 
+ifeq ($(GRADE),compact/compact.mk)
 # the committed picture: the grade's routed layout and the derivative's, at one scale
 doc/compact.png: build/1ghz/pnr/final.def $(FINAL_DEF) scripts/spare_picture.py
 	$(PYTHON) scripts/spare_picture.py --def build/1ghz/pnr/final.def $(UNIT_LEFS) --width 700 --output $(BUILD)/grade.png
@@ -113,6 +114,7 @@ signoff-compact: design-file final checks check-spares-routed handoff check_floo
     pin-table abstract-own
 	scripts/vt_share $(FINAL_DEF)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
+endif
 
 .PHONY: design-file pin-table equiv-synth equiv-routed check-spares check-spares-routed unit-areas abstract-own \
     signoff-compact
