@@ -117,13 +117,22 @@ reset-xcheck-netlist: $(CHECKS_DIR)/xcheck_netlist.passed
 
 checks: check-rules check-skew scan-shift reset-xcheck reset-xcheck-netlist
 
+# idle power of the routed layout
+include scripts/idle.mk
+
 # each check must reject its bad input in tests/cases, and with a verdict, not a read error
 CASES_DIR = $(CHECKS_DIR)/cases
 SPARE_CASE_ARGS = --start tests/cases/spares/start.def --settings tests/cases/spares/settings.tcl \
     --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF))
 
-checks-cases: $(SIM_CELLS)
+checks-cases: $(SIM_CELLS) idle-power-cases
 	@mkdir -p $(CASES_DIR)
+	$(PYTHON) scripts/power_breakdown.py --instances tests/cases/power_breakdown/instances.tsv \
+	    --power-log tests/cases/power_breakdown/power.log --activity tests/cases/power_breakdown/activity.tcl \
+	    --def tests/cases/power_breakdown/layout.def --netlist tests/cases/power_breakdown/layout.v \
+	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) --sram-lib $(SRAM_LIB) \
+	    --limits signoff/henan_hist_compact.limits.toml --signoff-mw 8.88 --clock clk --title case \
+	    > $(CASES_DIR)/power_breakdown.txt 2>&1; test $$? -eq 1 && grep -q 'no unit rule matches' $(CASES_DIR)/power_breakdown.txt
 	$(PYTHON) scripts/check_rules.py --def tests/cases/rules/clean.def --dense tests/cases/rules/dense_cells.txt \
 	    $(RULES_KIT) --clock-port clk --report $(CASES_DIR)/rules_clean.rpt
 	$(PYTHON) scripts/check_rules.py --def tests/cases/rules/bad.def --dense tests/cases/rules/dense_cells.txt \
