@@ -89,6 +89,21 @@ unit-areas: build/1ghz/pnr/final.def $(FINAL_DEF) scripts/unit_areas.py
 	$(PYTHON) scripts/unit_areas.py --def $(FINAL_DEF) $(UNIT_LEFS) --title "compact derivative, routed" \
 	    --output $(BUILD)/unit_areas.rst
 
+# sign-off's power of the workload by class, by unit and SRAM port duty, after a sign-off run
+SIGNOFF_OUT = build/signoff/$(basename $(notdir $(CONFIG)))
+POWER_LIMITS = $(shell sed -n 's/^include = "\(.*\)"$$/\1/p' $(CONFIG))
+
+power-breakdown: $(SIGNOFF_OUT)/power/instances.tsv scripts/power_breakdown.py
+	$(PYTHON) scripts/power_breakdown.py --instances $< --power-log $(SIGNOFF_OUT)/power/power.log \
+	    --activity $(SIGNOFF_OUT)/activity/activity.tcl --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) $(UNIT_LEFS) \
+	    --sram-lib $(SRAM_LIB) --limits $(POWER_LIMITS) \
+	    --signoff-mw $$(python3 -c 'import json; print(json.load(open("$(SIGNOFF_OUT)/report.json"))["figures"]["power_mw"])') \
+	    --stage "clock tree stage=$(PNR_DIR)/7_cts.def" --stage "global route=$(PNR_DIR)/8_grt.def" \
+	    --stage "detailed route=$(PNR_DIR)/9_route.def" --stage "ECO stage=$(PNR_DIR)/10_eco.def" \
+	    --title "$(basename $(notdir $(CONFIG)))" --output $(BUILD)/power_breakdown.rst
+
+.PHONY: power-breakdown
+
 # the derivative's abstract on its own: size, pin edges and order, readout quarters, reserved tracks
 # and the M9 straps of the plan
 STRAP_ORIGIN = $(shell sed -n 's/^set strap_origin \([0-9.]*\)$$/\1/p' $(FLOW_SETTINGS))
