@@ -17,7 +17,10 @@ $(COMPACT_SOURCES): $(COMPACT_SRC)/applied
 
 BENCH_INPUTS = $(COMPACT_SRC)/applied
 HANDOFF_TITLE = henan_hist hand-off views, release 1.6 (compact part with power recovered)
-HANDOFF_EXTRA = $(BUILD)/handoff/spares.tsv
-HANDOFF_EXTRA_ROWS = spares.tsv 'spare cells: type, clock, island, place, chain, use, clock arrival' -
+HANDOFF_EXTRA = $(addprefix $(BUILD)/handoff/,spares.tsv idle_power.txt sram_gates_SS.rpt sram_gates_FF.rpt)
+HANDOFF_EXTRA_ROWS = spares.tsv 'spare cells: type, clock, island, place, chain, use, clock arrival' - \
+    idle_power.txt 'idle power by group, with and without the SRAMs assumed power' TT \
+    sram_gates_SS.rpt 'SRAM clock gates: arrival, offset, slew, enable slack' SS \
+    sram_gates_FF.rpt 'SRAM clock gates: arrival, offset, slew, enable slack' FF
 
 GRADE_RULES = lowpower/rules.mk

@@ -4,9 +4,38 @@ include compact/rules.mk
 # the copy's rtl against release 1.4's
 include lowpower/proofs.mk
 
-signoff-lowpower: design-file rtl-proof final checks check-spares-routed handoff check_floorplan equiv-synth equiv \
-    equiv-routed pin-table abstract-own
+signoff-lowpower: design-file rtl-proof rtl-proof-cases final checks check-spares-routed handoff check_floorplan \
+    equiv-synth equiv equiv-routed pin-table abstract-own idle-power sram-gates
 	scripts/vt_share $(FINAL_DEF)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory GRADE=$(GRADE) handoff-power
 
-.PHONY: signoff-lowpower
+# each SRAM clock gate at a corner: arrival at its clock input and at the pin, the pin's offset from
+# the registers' mean, slew, and the enable's setup and hold; on the skew check's parasitics
+GATES_INPUTS = $(ROUTED_DEF) $(CHECKS_DIR)/skew_SS.passed $(CHECKS_DIR)/skew_FF.passed scripts/sram_gates.tcl $(SKEW_CONSTRAINTS)
+
+$(CHECKS_DIR)/sram_gates_%.rpt: $(GATES_INPUTS)
+	GATES_CORNER=$* GATES_REPORT=$@ GATES_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+	    GATES_LIBS="$(call corner_libs,$*)" GATES_DEF=$(ROUTED_DEF) GATES_SDC="$(SKEW_CONSTRAINTS)" \
+	    GATES_SPEF=$(CHECKS_DIR)/skew_$(if $(filter FF,$*),FF,SS).spef $(CHECKS_TIMER) -log $(CHECKS_DIR)/sram_gates_$*.log \
+	    scripts/sram_gates.tcl > /dev/null || { tail -n 12 $(CHECKS_DIR)/sram_gates_$*.log; exit 1; }
+	cat $@
+
+sram-gates: $(CHECKS_DIR)/sram_gates_SS.rpt $(CHECKS_DIR)/sram_gates_TT.rpt $(CHECKS_DIR)/sram_gates_FF.rpt
+
+$(BUILD)/handoff/idle_power.txt: $(CHECKS_DIR)/idle_power.passed
+	mkdir -p $(@D) && cp $(CHECKS_DIR)/idle_power.txt $@
+
+$(BUILD)/handoff/sram_gates_%.rpt: $(CHECKS_DIR)/sram_gates_%.rpt
+	mkdir -p $(@D) && cp $< $@
+
+# sign-off's workload power joins the hand-off after the sign-off run, with its row and checksum
+handoff-power: power-breakdown $(HANDOFF_DIR)/MANIFEST
+	cp $(BUILD)/power_breakdown.rst $(HANDOFF_DIR)/workload_power.rst
+	grep -v 'workload_power.rst' $(HANDOFF_DIR)/MANIFEST > $(HANDOFF_DIR)/MANIFEST.new
+	printf '\n%-22s %-44s %s\n' workload_power.rst "sign-off's workload power by class, unit and port duty" TT \
+	    >> $(HANDOFF_DIR)/MANIFEST.new
+	cd $(HANDOFF_DIR) && sha256sum workload_power.rst >> MANIFEST.new && mv MANIFEST.new MANIFEST
+	tail -n 3 $(HANDOFF_DIR)/MANIFEST
+
+.PHONY: signoff-lowpower sram-gates handoff-power
