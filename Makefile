@@ -104,13 +104,14 @@ BENCH_INPUTS ?=
 bench: $(BENCH_INPUTS)
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
-# every step runs, and the last line counts them. The benches of the four configurations run side by
+# every step runs, and the last line counts them. The benches of the five configurations run side by
 # side, each on its own copy and output folder, and their logs follow in turn.
-CI_BENCHES = bench eco1-bench grade-bench eco2-bench
+CI_BENCHES = bench eco1-bench grade-bench eco2-bench lowpower-bench
 CI_STEPS = checks-cases reset-xcheck place_global check_floorplan equiv early \
     grade-reset-xcheck grade-place_global grade-check_floorplan grade-check-spares grade-equiv grade-early \
     eco2-reset-xcheck eco2-equiv compact-design-file compact-pin-table compact-place_global compact-check_floorplan \
-    compact-equiv compact-early
+    compact-equiv compact-early lowpower-design-file lowpower-rtl-proof lowpower-place_global lowpower-check_floorplan \
+    lowpower-equiv lowpower-early
 
 ci:
 	@mkdir -p $(BUILD)/ci
