@@ -38,4 +38,13 @@ handoff-power: power-breakdown $(HANDOFF_DIR)/MANIFEST
 	cd $(HANDOFF_DIR) && sha256sum workload_power.rst >> MANIFEST.new && mv MANIFEST.new MANIFEST
 	tail -n 3 $(HANDOFF_DIR)/MANIFEST
 
+# the committed picture: release 1.5's routed layout with its SRAM clock buffers and the part's with its
+# SRAM clock gates, marked green, at one scale
+doc/lowpower.png: build/compact/pnr/final.def $(FINAL_DEF) scripts/spare_picture.py
+	$(PYTHON) scripts/spare_picture.py --def build/compact/pnr/final.def $(UNIT_LEFS) --width 644 \
+	    --mark '_clock_buffer$$' --output $(BUILD)/compact.png
+	$(PYTHON) scripts/spare_picture.py --def $(FINAL_DEF) $(UNIT_LEFS) --width 644 \
+	    --mark 'u_(read|write)_clock_gate' --output $(BUILD)/lowpower.png
+	convert $(BUILD)/compact.png -size 20x1 xc:white $(BUILD)/lowpower.png -background white -gravity south +append $@
+
 .PHONY: signoff-lowpower sram-gates handoff-power

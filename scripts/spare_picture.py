@@ -1,7 +1,8 @@
 """Picture of a placed layout: cells grey, SRAMs blue, spare cells red, spare flops yellow.
 
 With a gate table (--used) its spares are drawn green, and with the edits of a metal-only change
-(--nets) the wires of the nets it routed again are drawn magenta.
+(--nets) the wires of the nets it routed again are drawn magenta. Cells whose names match --mark
+are drawn green and framed, as used spares are.
 """
 
 import argparse
@@ -99,7 +100,9 @@ def main():
     parser.add_argument("--width", type=int, default=700)
     parser.add_argument("--used", help="gate table whose spares are drawn as in use")
     parser.add_argument("--nets", help="edits of a metal-only change, whose touched nets are drawn")
+    parser.add_argument("--mark", help="pattern of instance names drawn green and framed")
     args = parser.parse_args()
+    mark = re.compile(args.mark) if args.mark else None
     used = read_used(args.used) if args.used else set()
     wires = read_wires(args.def_path, read_touched(args.nets)) if args.nets else {}
 
@@ -125,6 +128,9 @@ def main():
         elif name.startswith("spare_"):
             kind = "used" if name in used else "flop" if master.startswith("SDF") else "spare"
             counts[kind] += 1
+        elif mark and mark.search(name):
+            kind = "used"
+            counts[kind] += 1
         elif master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         else:
@@ -134,6 +140,8 @@ def main():
             top.shapes(layers["mark"]).insert(db.DBox(x - 2, y - 2, x + width + 2, y + height + 2))
     if missing:
         sys.exit(f"no size for masters {sorted(missing)[:5]}")
+    if mark and counts["used"] == 0:
+        sys.exit(f"no instance matches {args.mark}")
     if used - {name for name, *_ in components}:
         sys.exit(f"spares in use but not in the layout: {sorted(used - {name for name, *_ in components})[:5]}")
     half = 0.15
@@ -165,7 +173,7 @@ def main():
     height = round(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.output, args.width, height)
     print(f"{args.output}: {counts['spare']} spare cells and ties, {counts['flop']} spare flops, "
-          f"{counts['used']} spares in use and {len(wires)} routed nets drawn")
+          f"{counts['used']} spares in use or marked cells and {len(wires)} routed nets drawn")
 
 
 main()
