@@ -896,3 +896,104 @@ Findings from reading release 1.4:
      - The two rows speak of the equivalence proof and point to *Tools*, section Equivalence.
      - ``grep -rni`` over the checkout, leaving out ``tools/`` and ``build/``, finds none of the
        four tools named in *Tools*
+
+Power recovery of the compact part (release 1.6)
+------------------------------------------------
+
+The plan of release 1.6, release 1.5 with the SRAMs' free-running clock power recovered, was read
+against the requirements, the whole plan, the kit's Liberty for the SRAM and the clock gates, and
+sign-off's description of its power figure, by a reviewer who had no part in it. The reading covered
+ordinary operation, resets, scan and mode changes, and the power, skew and timing budgets. P-1 to
+P-4 were answered in the plan before any change. The same severity scale applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - P-1
+     - A goal of 78.0 mW on the workload needs 3.75 mW of saving. Each distinct bin costs one read
+       and one write, 5.38 pJ per SRAM per cycle, so the goal needs at least 8.7% of port-cycles
+       idle. The workload keeps both ports of every SRAM enabled in nearly every cycle of its
+       stream, the start-up clear leaves only the read ports idle for 128 cycles, and the other
+       levers are worth tenths of a milliwatt while every stage is busy. The goal was set before
+       the plan's own measurement.
+     - high
+     - The headline target is idle power, at most 5 mW, by the project's own measurement. At work,
+       sign-off's workload power with release 1.5's window stays at or below 81.75 mW, and the
+       plan states the expected workload figure from the measured duty.
+     - the idle measurement on releases 1.5 (fails) and 1.6; sign-off's power_mw; the
+       before-and-after table (runs power-plan and lowpower-signoff)
+   * - P-2
+     - An ICGx1 into a 25 fF SRAM clock pin gives 179 ps of delay and 357 ps of transition at SS,
+       above the library's 320 ps and the SRAM's characterised clock slew of 227 ps. Fed from the
+       old tap the pins arrive 77 to 179 ps late, which breaks the 80 ps skew, adds about 77 ps of
+       hold on 1,152 SRAM input pins at FF and takes 179 ps of setup from every SRAM read path.
+       Balanced at one corner, the gate's different scaling leaves about 20 ps at the other, and
+       5% OCV on the longer unshared path costs about 18 ps of setup.
+     - high
+     - The tree stage places each SRAM gate beside its pin as an ICGx4 and chooses its feed so
+       that the pin's arrival with the gate's delay matches the registers' mean at SS. The offset
+       left at FF and TT and the OCV on the unshared path are stated within the skew and setup
+       budgets.
+     - sign-off's slew, setup and hold at SS and FF; the skew check over flops and SRAM clock pins;
+       ``make lowpower-sram-gates`` at SS, TT and FF (run lowpower-layout)
+   * - P-3
+     - Gating the readout slice or the register slave, as the plan's examples said, puts control
+       state with a reset value (``tvalid``, CONFIG, BIN_COUNT, the sticky STATUS bits,
+       ``hrdata``) behind a gate whose enable flop is itself reset to 0. From a random start
+       ``tvalid`` at 1 is never cleared and the block offers a beat after reset (about 58% over
+       three random starts), the four-state reset check leaves it unknown, a fabric reset leaves
+       CONFIG at its written value, and a gated address phase loses the first transfer after idle.
+     - medium
+     - Only datapath registers that valid bits qualify may be gated, as in the released design.
+       Control state with a reset value is never gated. The measurement then left register gating
+       out (two datapath registers, under 0.09 mW), so no register gate was added.
+     - the four-state reset check on the copy's RTL and routed netlist; sign-off's bench with its
+       reset and first-cycle cases and its gate-level runs (run lowpower-signoff)
+   * - P-4
+     - "The gate's enable comes straight from a flop" and "the same net that drives ``wen_in``"
+       cannot both hold. In release 1.4 the write enable merges the pipeline's write with the
+       start-up clear's zero write and the kept readout's fold write, combinationally. A gate
+       enabled from the pipeline's write flop alone drops the fold write, so a kept bin of 60 + 40
+       reads 60 at the next readout.
+     - medium
+     - An SRAM gate's enable is the port's own enable net (``ren`` or ``wen`` of the wrapper),
+       which may be a function of several flops. No register is added for it, and its setup is
+       timed at the gate.
+     - the wrapper proof with the macro's model (``make lowpower-rtl-proof``) and its bad copies;
+       sign-off's bench with the kept-readout cases on the copy (run lowpower-signoff)
+
+The reading found the rest of the plan to hold: 43.04 mW of SRAM clock energy for eight SRAMs at
+1 GHz, 26.66 mW of assumed SRAM power and about 1.03 mW of SRAM leakage; release 1.5's idle power
+failing the 5 mW bound; gating on the port's own enable keeping the function (read data holds
+between reads, and a read and a write of one address on one edge still return the old data, so
+forwarding is unchanged; the start-up clear, CLEAR and the readout's zero writes pass); a core
+reset in mid-traffic and the first cycle after reset; scan shift with ``scan_en`` opening every
+gate; hold at FF on the gate enable; sign-off's equiv and rtl comparing gated against gated; IR
+drop, the SRAM's minimum period, the port-register window and throughput.
+
+Findings from reading release 1.5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - I-1
+     - The README had grown to about 49,000 characters, with a section for each release and a
+       long list of weaknesses, where the specification asks for a short README that opens with
+       the design, one small picture and a table of targets.
+     - low
+     - The release sections and the known weaknesses moved into *Henan-HIST release notes*. The
+       README keeps the design, the picture, the targets by release, closed and open items, build
+       and test, the required tools and the documents.
+     - the README's size (12,943 characters at commit 5e4d15a)

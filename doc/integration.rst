@@ -736,3 +736,56 @@ the spare table with every spare flop's clock arrivals. The block holds 47 islan
 with the grade's mix (every logic cell within 12.8 um of an island, and every island within 15 um
 of a logic cell); none is in use. The scan chains are stitched anew, 8 chains of 798 or 799 flops
 (6,390 in all) with one lockup latch, so test patterns must be generated from release 1.5's netlist.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with each SRAM clock gated by its own port's enable. It is a drop-in for
+release 1.5's slot: its function, registers, ports, port budgets, modes, reset sequence and
+software interface are those of releases 1.4 and 1.5, and its outline (83.268 x 124.74 um), pin
+shapes, pin order (``compact/pins.txt``), M9 straps and reserved M7 tracks are release 1.5's. Sign-off
+holds the ports, pins, pin order and outline to release 1.5's routed layout, and the part's
+abstract check holds its pins and straps to the same plan. Cells and wires are placed and routed
+anew.
+
+The block draws less power with no traffic. At idle (both clocks running, resets released, the
+start-up clear ended, no vector, bus transfer or readout) it draws 3.44 mW at TT from the cells'
+and SRAMs' Liberty power, of which 1.03 mW is SRAM leakage, against 46.85 mW for release 1.5. At
+work, sign-off's workload figure is 78.46 mW against 81.75 mW. Both figures of sign-off include
+the 3.333 mW per SRAM that the IR analysis assumes (26.66 mW). The idle figure leaves it out, and
+with it reads 30.10 mW. The 3.333 mW per SRAM is the IR analysis's assumption for the arrays, not
+activity of the SRAM view, and the core's power budget should say which of the two figures it takes.
+Leakage at TT is 1.046 mW.
+
+The block's own static drop from its M9 pins, with 3.333 mW for each SRAM, is 0.99% on VDD and
+1.22% on VSS, so the core's grid may take 1.01 and 0.78 points of the 2% on the two rails.
+
+The trees are built anew. The SRAM clock gates sit beside the SRAMs, so the DSP core sees the same
+two clock ports and must balance its tree to the new mean insertion delays (sign-off, run
+lowpower-signoff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 192.6 ps
+     - 143.7 ps
+     - 116.8 ps
+   * - ``hclk``
+     - 72.1 ps
+     - 52.1 ps
+     - 41.0 ps
+
+The hand-off folder ``build/lowpower/handoff/`` holds release 1.5's files and checks (GDS, routed
+netlist with scan, SS and FF parasitics, both modes' constraints, abstract, Liberty views at SS
+and FF written one corner to a session, rules report, spare table with clock arrivals) and adds
+the idle power report, the SRAM gates' report at SS and FF, and sign-off's workload power by class,
+unit and SRAM port duty, each listed in its MANIFEST with its checksum. The block holds 47 islands
+of spare cells with the grade's mix (every logic cell within 12.7 um of an island); none is in use.
+The scan chains are stitched anew, 8 chains of 798 or 799 flops with one lockup latch, and with
+``scan_en`` high every SRAM clock gate is open, so test patterns must be generated from release
+1.6's netlist.

@@ -493,3 +493,7 @@ Revisions
      - the compact part, a new footprint for a smaller slot, with exactly the function, registers,
        ports and timing of 1.4 (``clk`` at 1 GHz); only the outline, pin positions and supply
        straps change (*Henan-HIST integration notes*, section Release 1.5)
+   * - 1.6
+     - the compact part with each SRAM clock gated by its own port's enable, with exactly the
+       function, registers, ports, timing, footprint, pins and supply straps of 1.5; only power
+       changes (*Henan-HIST integration notes*, section Release 1.6)

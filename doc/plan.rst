@@ -1720,3 +1720,129 @@ The equivalence proof covers the synthesized, placed and routed netlists against
 CI adds the derivative's flow to global placement, its floorplan check, the proof of its placed
 netlist, its early sign-off, and the checks of its design file and pin table, about three minutes.
 The copy's bench, coverage and mutants run once, for release 1.4.
+
+Release 1.6: power recovery of the compact part
+-----------------------------------------------
+
+Release 1.6 is release 1.5 with the SRAMs' free-running clock power recovered. It keeps release
+1.4's function and release 1.5's footprint (outline, ports, pin shapes and order, M9 straps and
+reserved M7 tracks), so it is a drop-in for release 1.5's slot. Every target of release 1.5 stands,
+and two are added: idle power at most 5 mW, and sign-off's workload power no more than release
+1.5's 81.75 mW, with the same window. The RTL gets a fourth patch on the copy
+(``lowpower/rtl.patch``) and the flow's stages are release 1.5's, with the values that change in
+``lowpower/settings.tcl`` read after ``compact/settings.tcl``.
+
+Idle power is measured by the project's own script (``make lowpower-idle-power``): the routed
+netlist runs with both clocks at speed, both resets released and the start-up clear finished, and
+no vector, bus transfer or readout, for 2 us. Its activity is read with the extracted parasitics at
+TT, and the figure is the Liberty power of the cells and SRAMs. The 3.333 mW per SRAM that the IR
+analysis assumes is printed beside it and left out of it.
+
+Measured power of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's per-instance power on the workload, sorted by ``scripts/power_breakdown.py`` (run
+power-plan), adds to 55.09 mW. Its 81.75 mW is that sum and 8 x 3.333 mW assumed for the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - workload (mW)
+     - idle (mW)
+   * - SRAM clock pins (1.345 pJ an edge, 16 pins)
+     - 43.04
+     - 43.04
+   * - SRAM leakage and outputs
+     - 1.18
+     - 1.03
+   * - clock tree, SRAM clock buffers and clock gates
+     - 2.45
+     - 1.51
+   * - flops and the lockup latch
+     - 5.84
+     - 1.26
+   * - logic, hold, port and spare buffers
+     - 2.59
+     - 0.01
+   * - total
+     - 55.09
+     - 46.85
+
+Every SRAM is read in 89.9% of the workload's cycles and written in 95.3%. The ports are idle in
+the reset, the bus phases and the readout, and the read ports also in the 128 cycles of the
+start-up clear, which only writes. 5,755 of the 6,409 flops are behind the 65 clock gates of the
+released design, and of the 654 free-running ones, 94 are spares, 105 are on ``hclk`` and most of
+the rest are control state with a reset value.
+
+Levers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - expected saving
+     - taken
+   * - a clock gate on each SRAM clock pin, enabled by the port's own enable
+     - 43.0 mW at idle, less the gates' own; 3.0 mW at work (8 SRAMs x 2.69 mW x 10.1% read-idle
+       and 4.7% write-idle cycles, less 16 gates at about 9 uW)
+     - yes
+   * - register gating of datapath registers that valid bits qualify
+     - under 0.09 mW (``u_alloc.head_select`` and the pipelines' ``sweep_address``, 120 flops,
+       less nine gates)
+     - no
+   * - hold margin from 10 ps down to the 3.6 ps difference of reference register
+     - at most 0.35 mW (all 3,047 hold buffers), 0.015 mW for the ECO stage's 529
+     - no
+   * - the tree's buffer sizes for power
+     - under 0.17 mW (buffer internal power barely follows size; the tree's switching power is
+       wire and sink pins)
+     - no
+   * - post-route recovery on paths with slack
+     - under 0.01 mW of leakage; the downsizing share of 2.2 mW of logic power is not sized
+     - no
+   
+The SRAM gates alone are supported by the figures. The other four levers together stay under about
+0.6 mW at work and at idle, so they are left out: each would cost a layout change or setup slack for
+a saving within the measurement's noise. With the gates, the expected workload figure is about
+78.7 mW and the expected idle figure about 4 mW (the tree, the free-running flops and the leakage).
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+``hist_sram`` gates ``rclk`` with ``ren`` and ``wclk`` with ``wen``, each through a ``clock_gate``
+with ``scan_en`` as its test enable. The enables are the nets that drive the macro's ``ren_in`` and
+``wen_in``, so an edge is removed only where the macro ignores it. The write enable merges the
+pipeline's write with the start-up clear's zero write and the kept readout's fold write; no register
+is added for it, and its setup is timed at the gate. This revises the clock rule that SRAM clocks
+are never gated: each is gated by its own port's enable, never by a stage's valid, so no valid bit
+can freeze.
+
+The synthesized ICGx1 into a 25 fF clock pin gives about 357 ps of transition at SS, over the
+library's 320 ps and the SRAM's characterised 227 ps. The tree stage therefore takes the SRAM clock
+pins' gates off the tree, as it takes the pins today, and after the tree places each gate just
+outside the halo facing its pin as an ICGx4 (``sram_gate_cell``). Each gate is fed from the tree net
+within 30 um, a leaf or one level above, whose arrival at the pin through the gate comes nearest
+the registers' mean at SS. The buffer that release 1.5 put beside each SRAM is no longer needed.
+On the routed layout of run lowpower-layout the gates gave 75 to 77 ps of slew at SS, and the pins' offsets from the
+registers' mean were +0.7 to +9.2 ps at SS, -3.8 to +2.6 ps at TT and -6.5 to -0.7 ps at FF. The
+gate adds about 84 ps (SS) of unshared clock path ahead of the SRAM read paths, whose 5% OCV is
+about 4 ps; the worst read path from an SRAM keeps 88 ps of setup at SS.
+
+Hold margin and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The margin stays at release 1.5's 10 ps in the tree, global-route and ECO stages, above the 3.6 ps
+difference of reference register between the flow and sign-off. Lowering it is the hold lever above,
+which the figures do not support.
+
+Sign-off has its own configuration (``signoff/henan_hist_compact_lp.toml``, level
+``henan_hist_compact_lp``) with the locked limits, the copy's design file and netlist, and a frozen
+table that keeps release 1.5's routed ports, pins, pin order and outline. The project's scripts run
+on the part as on release 1.5, with the idle measurement and the SRAM gates' report added. The
+copy's RTL is proved equal to release 1.4's in two parts: the SRAM wrapper with the macro's and the
+gate's simulation models (the gates proved as enables) and the rest with each wrapper compared at
+its pins. CI adds the copy's bench, coverage and mutants, its flow to global placement, its
+floorplan check, the proof of its placed netlist and its early sign-off, about five minutes beside
+release 1.5's steps.

@@ -459,3 +459,22 @@ throughput run gives 8 increments per cycle, and the mutant draw catches 28 of 3
 with the grade's survivors, none of them in the new lines. Fourteen hand-made faults of the new
 logic, among them the three wrong versions of M-2, each fail the bench, four of them only in the
 new run (run eco2-faults).
+
+SRAM clock gates (release 1.6)
+------------------------------
+
+Release 1.6's copy runs release 1.4's bench unchanged, since its function is release 1.4's. The
+twelve runs pass on the copy's RTL and on its netlists with 100% line and branch coverage, and the
+throughput run gives 8 increments per cycle (run lowpower-signoff). The mutant draw catches 28 of
+30 and 18 of 20 with release 1.4's survivors, and no mutant falls in the gates, so nine faults of
+the gates were made by hand and run through the twelve runs (run lowpower-faults,
+``lowpower/run_faults.sh``). Every fault that changes function fails at least one run: a read gate
+on the wrong enable or a cycle late, a write gate without the zero write or the fold write (review
+finding P-4), an inverted enable and swapped clocks. Dropping only the fold write is caught by the
+six runs with a kept readout. Gates held open by their test enable change only power and pass every
+run, as they must. The idle power measurement is the test that shows them.
+
+The copy's RTL is also proved equal to release 1.4's (``make lowpower-rtl-proof``), the wrapper
+with the macro's and the gate's models, which proves the gates as enables, and the rest with each
+wrapper compared at its pins. Three bad copies are told apart by the same proofs
+(``make lowpower-rtl-proof-cases``).

@@ -367,3 +367,34 @@ edge and the readout's credit loop stays at six edges.
      - ``sum[WIDTH-1:0]``, ``carry``
      - out
      - the sum and the carry out of its top bit
+
+Release 1.6: SRAM clock gates
+-----------------------------
+
+In release 1.6 each SRAM wrapper, ``hist_sram``, drives the macro's two clock pins through clock
+gates of its own. Every register and every other net of the units is that of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance in ``u_pipe_N.u_sram``
+     - drives
+     - enable
+     - test enable
+   * - ``u_read_clock_gate``
+     - ``u_macro/rclk``
+     - ``ren`` (``issue_valid || sweep_issue_read``)
+     - ``scan_en``
+   * - ``u_write_clock_gate``
+     - ``u_macro/wclk``
+     - ``wen`` (``write_valid || zero_write || fold_valid``)
+     - ``scan_en``
+
+The enables are the nets on the macro's ``ren_in`` and ``wen_in``, so a gate removes only the edges
+that the macro ignores: the memory changes only on a write edge with ``wen_in`` high, and the read
+data only on a read edge with ``ren_in`` high, holding otherwise. A read and a write of one word on
+one edge still return the old word, so the forwarding of the update pipeline is unchanged. The
+write enable is a function of three flops' terms, the pipeline's write, the start-up clear or CLEAR
+zero write and the kept readout's fold write, and has no register of its own. ``hist_sram`` has a
+``scan_en`` input for the test enables, wired from ``hist_bank_pipe``. The layout places each gate
+as an ICGx4 beside its pin (*Henan-HIST plan*, section Release 1.6).
