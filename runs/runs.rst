@@ -494,3 +494,46 @@ spare-layout).
      - 0 (sign-off drc)
      - 52%, 52%, 54.4%, 54.4% and 64.1%
      - 17,823, 18,034, 18,560, 18,533 and 18,533 synthesized
+   * - `power-plan <power-plan.rst>`_
+     - 5c803ca
+     - release 1.5's workload power by class, unit and SRAM port duty, and its idle power (46.85 mW,
+       fails the 5 mW bound)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 64.1%
+     - 24,714 placed
+   * - `lowpower-layout <lowpower-layout.rst>`_
+     - adffc27, 9da2793
+     - GDS twice: layout 1 failed the trunk rule at the ``clk`` root; layout 2 passed every own check
+     - +85.6 and +81.5 (flow)
+     - 0
+     - +12.3 and +10.4 (flow)
+     - none
+     - 0 (router)
+     - 64% and 64%
+     - 18,581 synthesized
+   * - `lowpower-faults <lowpower-faults.rst>`_
+     - c70c430
+     - nine hand-made faults of the SRAM gates on the copy's bench: eight caught, the power-only
+       fault passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `lowpower-signoff <lowpower-signoff.rst>`_
+     - 9da2793
+     - release 1.5 against release 1.6, development build, full sign-off but ``record``, own scripts
+       (pass); idle 3.44 mW, workload 78.46 mW
+     - +86.4 and +86.4 (sign-off)
+     - 0
+     - +10.1 and +10.1 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 64.1% and 64.1%
+     - 24,714 and 24,544 placed
