@@ -628,6 +628,90 @@ Files of release 1.5:
   areas, outline and regions, the layout judged by stage, and its sign-off with the table against
   release 1.4.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the SRAMs' free-running clock power recovered: each SRAM clock pin
+is gated by its own port's enable inside the SRAM wrapper (``lowpower/rtl.patch``, applied after
+release 1.4's three patches), with ``scan_en`` as test enable. No register is added or removed. It
+keeps release 1.4's function and release 1.5's footprint, pins, pin order, M9 straps and reserved
+M7 tracks, so it is a drop-in for release 1.5's slot (*Henan-HIST integration notes*, section
+Release 1.6). The tree stage places each of the 16 gates beside its pin as an ICGx4 and feeds it
+so that the pin's arrival matches the registers' mean at SS (*Henan-HIST plan*, section Release
+1.6). The measurement before any change (run power-plan) supported this lever alone; register
+gating, a lower hold margin, the tree's buffer sizes and post-route recovery were left out, each
+worth under 0.4 mW. Its settings and make include are in ``lowpower/``.
+
+Two layouts were built (run lowpower-layout). The first failed the trunk rule at the ``clk`` root
+buffer, which the router joined to its pin on M2 to M4; the second moves that buffer over its pin
+and passed every check. Idle power fell from 46.85 mW to 3.44 mW at TT, against a bound of 5 mW,
+and sign-off's workload figure from 81.75 mW to 78.46 mW, with every other figure at release 1.5's
+bar (run lowpower-signoff). The copy's RTL is proved equal to release 1.4's, the wrapper with the
+macro's and the gate's models and the rest with the wrappers at their pins, and nine hand-made
+faults of the gates were run on the bench (run lowpower-faults). Its views are in
+``build/lowpower/handoff/``, with the idle power, the gates' report and sign-off's workload power
+added.
+
+.. image:: lowpower.png
+   :width: 480
+   :alt: routed layouts of the compact part and of the low-power part at one scale
+
+The drawing shows release 1.5's routed layout with its eight SRAM clock buffers (left) and release
+1.6's with its 16 SRAM clock gates (right), marked green and framed, at one scale. It is drawn by
+``make GRADE=lowpower/lowpower.mk doc/lowpower.png`` from the development build of run
+lowpower-layout.
+
+The figures below were measured by run lowpower-signoff on the development build of commit
+9da2793.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - idle power at TT (own measurement, at most 5 mW)
+     - 3.44 mW (30.10 mW with 8 x 3.333 mW assumed for the SRAMs); release 1.5 46.85 mW
+   * - power on the workload at TT (at most 81.75 mW)
+     - 78.46 mW, of which 67.7 mW is the SRAMs' estimate; leakage 1.046 mW
+   * - clock ``clk``
+     - 1.000 ns: setup +86.4 ps at SS, hold +10.1 ps at FF, both modes
+   * - throughput
+     - 8.0 per cycle, 8.0 per ns
+   * - instances
+     - 18,573 synthesized (6,315 registers); 24,544 placed, 3,008 hold buffers
+   * - outline, pins, pin order, ports
+     - release 1.5's, frozen: 0 changes each; abstract check of the footprint passes
+   * - core skew over flops and SRAM clock pins
+     - 30.6 ps at SS, 19.4 ps at FF; SRAM pins +0.7 to +9.2 ps from the registers' mean at SS
+   * - port registers from the mean arrival
+     - 510 registers within 50 ps; sign-off clocks check passes
+   * - static IR drop
+     - VDD 0.99%, VSS 1.22% at 3.333 mW per SRAM
+   * - SLVT share
+     - 3.0% synthesized, 3.0% placed
+   * - DRC, LVS, routing
+     - sign-off drc, lvs and routing pass; the router left 0 violations
+   * - coverage, mutants
+     - 100% and 100%; 28 of 30 and 18 of 20 (release 1.4's bench); 8 of 9 gate faults caught, the
+       ninth changing power only
+
+``make lowpower-TARGET`` runs any target on release 1.6 in ``build/lowpower/`` (``lowpower-final``,
+``lowpower-checks``, ``lowpower-idle-power``, ``lowpower-sram-gates``, ``lowpower-rtl-proof``,
+``lowpower-power-breakdown``, ``lowpower-handoff``). ``make compact-idle-power`` measures release
+1.5 and fails, as it must.
+
+Files of release 1.6:
+
+- ``lowpower/``: the RTL patch, the copy's design file (checked against release 1.4's), the
+  settings that differ from release 1.5's, the make includes (``lowpower.mk``, ``rules.mk``,
+  ``proofs.mk``), and the hand-made faults with their script;
+- ``scripts/idle_power.*``, ``scripts/idle_tb.sv`` and ``scripts/idle.mk``: the idle
+  measurement; ``scripts/power_breakdown.py``: power by class, unit and port duty;
+  ``scripts/sram_gates.tcl``: the gates' report;
+- ``runs/power-plan.rst``, ``runs/lowpower-layout.rst``, ``runs/lowpower-faults.rst`` and
+  ``runs/lowpower-signoff.rst``.
+
 Known weaknesses and open items
 -------------------------------
 
@@ -640,7 +724,7 @@ Two items stay open:
   release 1.4, a change of a few gates and one register, was made and checked in full on the
   development build.
 
-The known weaknesses of releases 1.0 to 1.5 are:
+The known weaknesses of releases 1.0 to 1.6 are:
 
 - Five mutants of the draw survive (5, 12, 23, 99 and 108): a link-up level that changes only wait
   states shortly after a core reset, an SRAM read enable whose data is never used, a queue clock
@@ -729,3 +813,22 @@ The known weaknesses of releases 1.0 to 1.5 are:
   island's centre to cell centres (``far_islands.py``).
 - CI runs release 1.5's flow only through global placement; its routed layout, proofs and sign-off
   run in ``make signoff``.
+- Release 1.6's idle figure rests on the kit's typical-only SRAM view and on a two-state
+  simulation from a random start, and it counts no glitches. The measurement checks that the
+  power engine used the simulated activity on every pin, because it charges an ungated clock pin
+  at the clock's rate whatever the activity file says.
+- Release 1.6's top proof holds ``scan_en`` at 0: a copy that ties the wrappers' ``scan_en`` to 0
+  passes both proofs, and only a scan test with the gates open would show it. The wrapper proof
+  assumes the macro's simulation model, in which a disabled edge changes nothing. Gates held open
+  change power only, and no bench run can see them; the idle measurement was not run on such a
+  layout.
+- Sign-off's mutant draw put no mutant in release 1.6's gates, and the nine hand-made faults ran
+  in the four-state simulator only, not in Verilator or on netlists.
+- The tree stage matches each SRAM gate's pin to the mean of all ``clk`` registers, not to the
+  pipeline flops' mean alone; the pins land within 9.2 ps of it at every corner.
+- Release 1.6's power breakdown gives cells without a hierarchy the unit of their output cone, as
+  the unit areas do, and its column of gated clock-pin power applies gating again on a part whose
+  pins are gated already. The hand-off's workload power report joins the MANIFEST after the
+  sign-off run, which rewrites that file.
+- CI runs release 1.6's flow only through global placement; its routed layout, proofs, idle
+  measurement and sign-off run in ``make signoff``.
