@@ -5,7 +5,7 @@ include compact/rules.mk
 include lowpower/proofs.mk
 
 signoff-lowpower: design-file rtl-proof rtl-proof-cases final checks check-spares-routed handoff check_floorplan \
-    equiv-synth equiv equiv-routed pin-table abstract-own idle-power sram-gates
+    equiv-synth equiv equiv-routed pin-table abstract-own abstract-reference idle-power idle-power-before sram-gates
 	scripts/vt_share $(FINAL_DEF)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory GRADE=$(GRADE) handoff-power
@@ -47,4 +47,21 @@ doc/lowpower.png: build/compact/pnr/final.def $(FINAL_DEF) scripts/spare_picture
 	    --mark 'u_(read|write)_clock_gate' --output $(BUILD)/lowpower.png
 	convert $(BUILD)/compact.png -size 20x1 xc:white $(BUILD)/lowpower.png -background white -gravity south +append $@
 
-.PHONY: signoff-lowpower sram-gates handoff-power
+# the abstract against release 1.5's: size, pins and the M9 supply shapes
+RELEASE_LEF = build/compact/handoff/$(TOP).lef
+
+$(VIEWS_DIR)/abstract_reference.passed: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DEF) $(RELEASE_LEF) scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --def $(FINAL_DEF) --lef $< \
+	    --reference $(RELEASE_LEF) --report $(VIEWS_DIR)/abstract_reference.rpt
+	touch $@
+
+abstract-reference: $(VIEWS_DIR)/abstract_reference.passed
+
+# release 1.5's idle power, the figure before the change, must fail the bound
+idle-power-before:
+	@mkdir -p $(CHECKS_DIR)
+	! $(MAKE) --no-print-directory GRADE=compact/compact.mk idle-power > $(CHECKS_DIR)/idle_before.log 2>&1
+	grep -q '^IDLE FAIL' $(CHECKS_DIR)/idle_before.log
+	grep '^idle power\|^IDLE \(PASS\|FAIL\|ERROR\)' $(CHECKS_DIR)/idle_before.log
+
+.PHONY: signoff-lowpower sram-gates handoff-power abstract-reference idle-power-before
