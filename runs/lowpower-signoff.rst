@@ -103,6 +103,9 @@ and ``make lowpower-power-breakdown``.
    * - frozen ports, pins, pin order, outline against release 1.5
      - 
      - 0 changes each
+   * - abstract against release 1.5's (``make lowpower-abstract-reference``)
+     - 
+     - 0 differences in 615 pins and 640 shapes, M9 straps included
    * - bench, coverage, mutants
      - 16 of 16, 100% and 100%, 28 of 30 and 18 of 20
      - 16 of 16, 100% and 100%, 28 of 30 and 18 of 20
