@@ -41,11 +41,12 @@ SDC_INPUTS = $(sort $(FUNC_SDC) constraints/func.sdc)
 include tools/tools.mk
 
 # a stage reruns when the content of its inputs changes, never on a date alone: its stamp holds a
-# hash of the input files and settings, and is rewritten only when that hash changes.
+# hash of the input files and settings, and is rewritten only when that hash changes. The new hash
+# goes to a file of the shell's own, since two makes may check one stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # synthesis
@@ -104,30 +105,40 @@ BENCH_INPUTS ?=
 bench: $(BENCH_INPUTS)
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
-# every step runs, and the last line counts them. The benches of the five configurations run side by
-# side, each on its own copy and output folder, and their logs follow in turn.
+# every step runs, and the last line counts them. The benches of the five configurations run two at
+# a time in the background, each on its own copy and output folder, while the other steps run in
+# turn; the benches' logs follow at the end. Five benches side by side ran the machine out of memory
+# in their compilers. The patched copies are made first, so that no two makes write one copy.
 CI_BENCHES = bench eco1-bench grade-bench eco2-bench lowpower-bench
+CI_BENCH_JOBS = 2
 CI_STEPS = checks-cases reset-xcheck place_global check_floorplan equiv early \
     grade-reset-xcheck grade-place_global grade-check_floorplan grade-check-spares grade-equiv grade-early \
     eco2-reset-xcheck eco2-equiv compact-design-file compact-pin-table compact-place_global compact-check_floorplan \
     compact-equiv compact-early lowpower-design-file lowpower-rtl-proof lowpower-place_global lowpower-check_floorplan \
     lowpower-equiv lowpower-early
 
+ci-copies:
+	$(MAKE) --no-print-directory build/eco1/src/applied
+	$(GRADE_MAKE) build/1ghz/src/applied build/1ghz/reference/applied
+	$(ECO2_MAKE) build/1ghz_eco2/src/applied
+	$(COMPACT_MAKE) build/compact/src/applied
+	$(LOWPOWER_MAKE) build/lowpower/src/applied
+
 ci:
 	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory ci-copies > $(BUILD)/ci/copies.log 2>&1 || { cat $(BUILD)/ci/copies.log; exit 1; }
 	@passed=0; failed=0; \
-	for step in $(CI_BENCHES); do \
-	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; } & \
+	printf '%s\n' $(CI_BENCHES) | xargs -P $(CI_BENCH_JOBS) -I STEP sh -c \
+	  '$(MAKE) --no-print-directory STEP > $(BUILD)/ci/STEP.log 2>&1; echo $$? > $(BUILD)/ci/STEP.status' & \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
 	done; \
 	wait; \
 	for step in $(CI_BENCHES); do \
 	  echo "== $$step"; cat $(BUILD)/ci/$$step.log; \
 	  if [ "$$(cat $(BUILD)/ci/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
-	done; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -202,5 +213,5 @@ lowpower-signoff:
 lowpower-%:
 	$(LOWPOWER_MAKE) $*
 
-.PHONY: synth equiv early bench ci signoff signoff-release released-check grade-signoff eco2-signoff compact-signoff lowpower-signoff tools-present FORCE
+.PHONY: synth equiv early bench ci ci-copies signoff signoff-release released-check grade-signoff eco2-signoff compact-signoff lowpower-signoff tools-present FORCE
 FORCE:
