@@ -78,7 +78,8 @@ and ``make lowpower-power-breakdown``.
      - +0.7 to +9.2, -3.8 to +2.6, -6.5 to -0.7 ps
    * - SRAM clock slew at SS
      - buffer beside each SRAM
-     - 75.5 to 77.1 ps (ICGx4)
+     - 75.5 to 77.1 ps (ICGx4, the gates' report on the skew check's parasitics); 102.6 ps at
+       ``u_pipe_5`` on sign-off's worst path, against the SRAM's characterised 227 ps
    * - port registers against the mean, clk SS and FF (at most 50 ps), hclk SS
      - 10.9, 6.9, 0.7 ps
      - 13.0, 9.3, 0.9 ps
