@@ -652,6 +652,17 @@ faults of the gates were run on the bench (run lowpower-faults). Its views are i
 ``build/lowpower/handoff/``, with the idle power, the gates' report and sign-off's workload power
 added.
 
+Release 1.6 is built by ``make signoff`` after release 1.5, from synthesis to GDS, with its own
+configuration, ``signoff/henan_hist_compact_lp.toml``, whose frozen table holds release 1.5's
+ports, pins, pin order and outline. It is commit c8a3054. A clean clone of it ran ``make signoff
+SIGNOFF_ARGS=--record`` in 131 minutes and gave ``SIGNOFF PASS`` for the six configurations, with
+every project script passing, the idle measurement and the failing measurement of release 1.5
+among them. ``--record`` added release 1.6's rows to ``runs/signoff.csv``. ``signoff run
+--release`` of each configuration, one after another on the same build, then passed with the record
+check and ``signoff/pending`` empty (run release-1.6). The layouts of releases 1.0 to 1.5 are byte
+for byte their released ones, release 1.6's is that of run lowpower-layout, and
+``runs/released.sha256`` now holds it as well.
+
 .. image:: lowpower.png
    :width: 480
    :alt: routed layouts of the compact part and of the low-power part at one scale
@@ -662,7 +673,7 @@ The drawing shows release 1.5's routed layout with its eight SRAM clock buffers 
 lowpower-layout.
 
 The figures below were measured by run lowpower-signoff on the development build of commit
-9da2793.
+9da2793, whose layout run release-1.6 rebuilt unchanged with the same sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -831,4 +842,5 @@ The known weaknesses of releases 1.0 to 1.6 are:
   pins are gated already. The hand-off's workload power report joins the MANIFEST after the
   sign-off run, which rewrites that file.
 - CI runs release 1.6's flow only through global placement; its routed layout, proofs, idle
-  measurement and sign-off run in ``make signoff``.
+  measurement and sign-off run in ``make signoff``. Its bench runs with the others two at a time
+  beside the other steps, after five side by side ran out of memory on a loaded machine.

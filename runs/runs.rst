@@ -537,3 +537,14 @@ spare-layout).
      - 0 (sign-off drc)
      - 64.1% and 64.1%
      - 24,714 and 24,544 placed
+   * - `release-1.6 <release-1.6.rst>`_
+     - c8a3054
+     - the six configurations from a clean checkout, full sign-off with ``--record`` (PASS),
+       ``--release`` one after another (PASS) and own scripts (pass)
+     - +80.1, +80.5, +104.3, +104.3, +86.4 and +86.4 (sign-off)
+     - 0
+     - +8.2, +8.2, +9.8, +9.8, +10.1 and +10.1 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 52%, 52%, 54.4%, 54.4%, 64.1% and 64.1%
+     - 17,823, 18,034, 18,560, 18,533, 18,533 and 18,573 synthesized

@@ -63,6 +63,22 @@ henan_hist_compact,setup_slack_ns,0.086369
 henan_hist_compact,synth_cells,18533
 henan_hist_compact,timed_endpoints,28288
 henan_hist_compact,wire_length_um,151474
+henan_hist_compact_lp,bench_cycles,2167
+henan_hist_compact_lp,bench_increments_per_cycle,8
+henan_hist_compact_lp,cell_area_um2,4041.69
+henan_hist_compact_lp,core_area_um2,9942.22
+henan_hist_compact_lp,die_area_um2,10386.9
+henan_hist_compact_lp,excepted_endpoints,724
+henan_hist_compact_lp,exceptions,12
+henan_hist_compact_lp,hold_slack_ns,0.010123
+henan_hist_compact_lp,increments_per_ns,8
+henan_hist_compact_lp,max_delays_ns,11
+henan_hist_compact_lp,period_ns,1
+henan_hist_compact_lp,power_mw,78.464
+henan_hist_compact_lp,setup_slack_ns,0.086368
+henan_hist_compact_lp,synth_cells,18573
+henan_hist_compact_lp,timed_endpoints,28320
+henan_hist_compact_lp,wire_length_um,153888
 henan_hist_eco1,bench_cycles,2169
 henan_hist_eco1,bench_increments_per_cycle,8
 henan_hist_eco1,cell_area_um2,3819.93
