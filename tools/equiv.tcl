@@ -13,7 +13,7 @@ set libs {}
 foreach flavour {LVT RVT SLVT} {
     lappend libs {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}_SS_nldm_*.lib*]]
 }
-lappend libs $lib_dir/fakeregfile_128x64.lib
+lappend libs $lib_dir/$::env(SRAM_CELL).lib
 set lib_words {}
 foreach lib $libs { lappend lib_words --lib $lib }
 

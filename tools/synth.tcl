@@ -9,11 +9,11 @@ set lib_dir $platform/lib/NLDM
 foreach flavour {LVT RVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_*_${flavour}_SS_nldm_*.lib*]
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/$::env(SRAM_CELL).lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
-read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/$::env(SRAM_CELL).lef
 flow_source $platform/setRC.tcl
 
 # flops must have a scan twin (SDFH); lockup latches and clock gates come from the flow and the rtl
