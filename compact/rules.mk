@@ -1,7 +1,9 @@
 # the copy's design file is release 1.4's with the copy's folder
+DESIGN_FILE_EDITS ?= -e 's|build/1ghz_eco2/src|$(COMPACT_SRC)|g'
+
 $(BUILD)/design.passed: $(DESIGN) eco/eco2/design.json
 	@mkdir -p $(@D)
-	sed 's#build/1ghz_eco2/src#$(COMPACT_SRC)#g' eco/eco2/design.json | cmp - $(DESIGN)
+	sed $(DESIGN_FILE_EDITS) eco/eco2/design.json | cmp - $(DESIGN)
 	touch $@
 
 design-file: $(BUILD)/design.passed

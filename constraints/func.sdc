@@ -22,8 +22,11 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# sram with a typical view only
-set sram [get_lib_cells */fakeregfile_128x64]
+# sram with a typical view only; a part built on other files names them before it reads this file
+if {![info exists sram_cells]} {
+  set sram_cells fakeregfile_128x64
+}
+set sram [get_lib_cells */$sram_cells]
 set_timing_derate -cell_delay -early 0.90 $sram
 set_timing_derate -cell_delay -late 1.10 $sram
 set_timing_derate -cell_check -late 1.10 $sram

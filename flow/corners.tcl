@@ -16,7 +16,7 @@ foreach corner $corners {
     }
   }
 }
-set sram_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+set sram_liberty $platform/lib/NLDM/$sram_cell.lib
 read_liberty $sram_liberty
 
 # modes and the files of their constraints

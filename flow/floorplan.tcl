@@ -106,53 +106,69 @@ for {set first 0} {$first < $reserved_track_period - 1} {incr first} {
 }
 $m7_grid addGridPatternY $m7_offset [expr {([$die yMax] - $m7_offset) / $m7_pitch + 1}] $m7_pitch
 
-# bank stripes, south to north, when four fit the core's height; otherwise two rows of two banks.
+# SRAMs at the places that the settings give, or else in bank stripes, south to north, when four
+# fit the core's height, and otherwise in two rows of two banks.
 # Replica 0 is mirrored with its pins east, replica 1 unmirrored with its pins west. Columns stand
 # whole column steps apart, which the M9 strap pitch divides, so that straps of each net cross every SRAM.
-set sram [$db findMaster fakeregfile_128x64]
+set sram [$db findMaster $sram_cell]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set stripe_height [expr {$core_height / 4}]
-if {$stripe_height - $sram_height >= $stripe_gap} {
-  set column_steps {0 3}
-  set bank_column {0 0 0 0}
-  set bank_row {0 1 2 3}
-  set rows 4
+if {[llength $sram_places] > 0} {
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] && ![dict exists $sram_places [$inst getName]]} {
+      stop "no place for SRAM [$inst getName] in sram_places"
+    }
+  }
+  dict for {name place} $sram_places {
+    lassign $place x y orientation
+    if {[$block findInst $name] eq "NULL"} {
+      stop "sram_places names $name, which the netlist does not hold"
+    }
+    place_macro -macro_name $name -location [list [expr {$margin + $x}] [expr {$margin + $y}]] -orientation $orientation
+  }
 } else {
-  set column_steps {0 2 3 5}
-  set bank_column {0 2 0 2}
-  set bank_row {0 0 1 1}
-  set rows 2
-  puts [format "four stripes of %.1f um leave less than %.1f um between SRAMs: two rows of two banks" \
-    $stripe_height $stripe_gap]
-}
-set row_height_um [expr {$core_height / $rows}]
-if {$row_height_um - $sram_height < $stripe_gap} {
-  stop [format "rows of %.1f um cannot hold the SRAMs; plan the macros again" $row_height_um]
-}
-set span [expr {[lindex $column_steps end] * $column_step + $sram_width}]
-set first_column [expr {$margin + ($rows == 4 ? 0.374 * $core_width : 0.4 * ($core_width - $span))}]
-if {$first_column_offset ne ""} {
-  set first_column [expr {$margin + $first_column_offset}]
-}
-if {$first_column + $span > $margin + $core_width - ($macro_outer_halo eq "" ? $macro_halo : $macro_outer_halo)} {
-  stop "the SRAM columns do not fit the core's width; plan the macros again"
-}
-foreach inst [$block getInsts] {
-  if {![$inst isBlock] || ![regexp {u_pipe_(\d+)} [$inst getName] -> pipe]} {
-    continue
+  if {$stripe_height - $sram_height >= $stripe_gap} {
+    set column_steps {0 3}
+    set bank_column {0 0 0 0}
+    set bank_row {0 1 2 3}
+    set rows 4
+  } else {
+    set column_steps {0 2 3 5}
+    set bank_column {0 2 0 2}
+    set bank_row {0 0 1 1}
+    set rows 2
+    puts [format "four stripes of %.1f um leave less than %.1f um between SRAMs: two rows of two banks" \
+      $stripe_height $stripe_gap]
   }
-  set bank [expr {$pipe / 2}]
-  set replica [expr {$pipe % 2}]
-  set step [lindex $column_steps [expr {[lindex $bank_column $bank] + $replica}]]
-  set x [expr {round(($first_column + $step * $column_step) / 0.048) * 0.048}]
-  set y [expr {$margin + ([lindex $bank_row $bank] + 0.5) * $row_height_um - $sram_height / 2}]
-  if {[llength $sram_row_offsets] == $rows} {
-    set y [expr {$margin + [lindex $sram_row_offsets [lindex $bank_row $bank]]}]
+  set row_height_um [expr {$core_height / $rows}]
+  if {$row_height_um - $sram_height < $stripe_gap} {
+    stop [format "rows of %.1f um cannot hold the SRAMs; plan the macros again" $row_height_um]
   }
-  set y [expr {round($y / 0.048) * 0.048}]
-  set orientation [expr {$replica == 0 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set span [expr {[lindex $column_steps end] * $column_step + $sram_width}]
+  set first_column [expr {$margin + ($rows == 4 ? 0.374 * $core_width : 0.4 * ($core_width - $span))}]
+  if {$first_column_offset ne ""} {
+    set first_column [expr {$margin + $first_column_offset}]
+  }
+  if {$first_column + $span > $margin + $core_width - ($macro_outer_halo eq "" ? $macro_halo : $macro_outer_halo)} {
+    stop "the SRAM columns do not fit the core's width; plan the macros again"
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock] || ![regexp {u_pipe_(\d+)} [$inst getName] -> pipe]} {
+      continue
+    }
+    set bank [expr {$pipe / 2}]
+    set replica [expr {$pipe % 2}]
+    set step [lindex $column_steps [expr {[lindex $bank_column $bank] + $replica}]]
+    set x [expr {round(($first_column + $step * $column_step) / 0.048) * 0.048}]
+    set y [expr {$margin + ([lindex $bank_row $bank] + 0.5) * $row_height_um - $sram_height / 2}]
+    if {[llength $sram_row_offsets] == $rows} {
+      set y [expr {$margin + [lindex $sram_row_offsets [lindex $bank_row $bank]]}]
+    }
+    set y [expr {round($y / 0.048) * 0.048}]
+    set orientation [expr {$replica == 0 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  }
 }
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {

@@ -7,7 +7,8 @@ platform = os.environ["PLATFORM_DIR"]
 def_file, gds_file = sys.argv[1], sys.argv[2]
 
 # the SRAM view of the kit is an abstract without a layout of its own
-allowed_empty = {"fakeregfile_128x64"}
+sram = os.environ.get("SRAM_CELL", "fakeregfile_128x64")
+allowed_empty = {sram}
 flavours = ("R", "L", "SL")
 
 technology = db.Technology()
@@ -17,7 +18,7 @@ config = options.lefdef_config
 config.read_lef_with_def = False
 config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + \
     [f"{platform}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in flavours] + \
-    [f"{platform}/lef/fakeregfile_128x64.lef"]
+    [f"{platform}/lef/{sram}.lef"]
 
 layout = db.Layout()
 layout.read(def_file, options)

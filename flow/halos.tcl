@@ -3,6 +3,13 @@
 # keep the full one.
 proc sram_halos {inst} {
   set outer [expr {$::macro_outer_halo eq "" ? $::macro_halo : $::macro_outer_halo}]
+  if {[llength $::sram_places] > 0} {
+    # placed by table, a macro keeps the full halo on its pin side alone
+    if {[$inst getOrient] eq "MY"} {
+      return [list $outer $outer $::macro_halo $outer]
+    }
+    return [list $::macro_halo $outer $outer $outer]
+  }
   set west_edge {}
   set east_edge {}
   foreach other [[ord::get_db_block] getInsts] {

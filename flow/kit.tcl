@@ -8,7 +8,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]
   }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $platform/lib/NLDM/$::sram_cell.lib
 
 proc read_kit_lef {} {
   set platform $::env(PLATFORM_DIR)
@@ -16,7 +16,7 @@ proc read_kit_lef {} {
   foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeregfile_128x64.lef
+  read_lef $platform/lef/$::sram_cell.lef
 }
 
 proc prepare_design {} {

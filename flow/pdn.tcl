@@ -58,7 +58,7 @@ proc build_grid {strap_centre} {
   upvar #0 macro_halo macro_halo macro_outer_halo macro_outer_halo
   # the core's rails reach as far as its rows, which stop at the narrower halo
   set halo [expr {$macro_outer_halo eq "" ? 2 : min($macro_halo, $macro_outer_halo)}]
-  define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -halo [lrepeat 4 $halo] -voltage_domains CORE
+  define_pdn_grid -name sram -macro -cells $::sram_cell -halo [lrepeat 4 $halo] -voltage_domains CORE
   add_pdn_connect -grid sram -layers {M4 M9} -max_columns $sram_stack_columns
 
   # M5 straps under the VDD straps over an SRAM, joined to its M4 supply pins at each crossing and

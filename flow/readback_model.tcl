@@ -19,7 +19,7 @@ if {$view eq "model"} {
   read_lef $handoff/henan_hist.lef
   read_liberty $handoff/henan_hist_$corner.lib
 } else {
-  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty $platform/lib/NLDM/$::env(SRAM_CELL).lib
   read_verilog $handoff/henan_hist.v
 }
 read_verilog $::env(FLOW_DIR)/readback_top.v

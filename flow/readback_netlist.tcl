@@ -14,7 +14,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2\[12\]*]
   }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $platform/lib/NLDM/$::env(SRAM_CELL).lib
 read_verilog $handoff/henan_hist.v
 link_design henan_hist
 read_spef $handoff/henan_hist_$corner.spef

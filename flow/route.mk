@@ -2,7 +2,7 @@ ROUTE_COMMON = flow/corners.tcl flow/clock.tcl flow/checks.tcl flow/settings.tcl
     $(filter-out $(PNR_SDC),$(SDC_INPUTS)) flow/padding.tcl $(SHIFT_SDC)
 
 # the stages after the tree repair and report the shift mode beside the functional one
-SHIFT_SDC = constraints/shift.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 
 # each stage reads the database of the one before and writes its own, with a DEF beside it.
 # $(1) stage name, $(2) script, $(3) inputs besides the common scripts, $(4) settings to hash

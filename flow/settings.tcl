@@ -1,3 +1,7 @@
+# design
+# the SRAM cell of the design's memories
+set sram_cell fakeregfile_128x64
+
 # floorplan
 set utilization 0.52
 # outline fixed at RTL freeze (die width and height in um); the floorplan stage still derives the
@@ -18,6 +22,9 @@ set first_column_offset {}
 set sram_row_offsets {}
 # table of pin shapes to place instead of the pin placer's; left empty, the placer places them
 set pin_table {}
+# SRAM instance to {x y orientation}, the lower left corner in um from the core's; left empty, the
+# SRAMs stand in the bank stripes that the floorplan derives
+set sram_places {}
 
 # power grid
 set strap_pitch 6.144

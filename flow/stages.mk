@@ -38,7 +38,7 @@ $(DETAIL_NETLIST): $(PNR_DIR)/6_detail_place.odb
 FLOORPLAN_CHECK_INPUTS = $(PNR_DIR)/3_scan_swap.def $(PLACE_DEF) flow/settings.tcl $(FLOW_SETTINGS) scripts/check_floorplan
 FLOORPLAN_CHECK_KIT = --lef $(PNR_KIT)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,--lef $(PNR_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    --lef $(PNR_KIT)/lef/fakeregfile_128x64.lef
+    --lef $(PNR_KIT)/lef/$(SRAM_CELL).lef
 
 $(PNR_DIR)/floorplan_check.sha256: $(FLOORPLAN_CHECK_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_CHECK_INPUTS),$(FLOORPLAN_CHECK_KIT))

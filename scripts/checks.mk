@@ -7,8 +7,8 @@ CHECKS_TIMER ?= openroad -no_init -no_splash -threads 4 -exit
 
 TECH_LEF = $(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,R L SL,$(CHECKS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SRAM_LEF = $(CHECKS_KIT)/lef/fakeregfile_128x64.lef
-SRAM_LIB = $(CHECKS_KIT)/lib/NLDM/fakeregfile_128x64.lib
+SRAM_LEF = $(CHECKS_KIT)/lef/$(SRAM_CELL).lef
+SRAM_LIB = $(CHECKS_KIT)/lib/NLDM/$(SRAM_CELL).lib
 corner_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)) $(SRAM_LIB)
 
 ROUTED_DEF ?= $(or $(FINAL_DEF),$(BUILD)/pnr/final.def)
@@ -66,7 +66,7 @@ $(SIM_CELLS): scripts/sim_cells.py
 # scan shift through every chain of the stitched netlist
 SCAN_ARGS = --top $(TOP) --chains 8 --clock clk --clock hclk --period 10 \
     --hold scan_en=1 --hold test_mode=1 --hold rst_n=1 --hold hresetn=1
-SCAN_INPUTS = $(STITCHED_NETLIST) scripts/scan_shift.py scripts/sim_cells.py sim/fakeregfile_128x64.v
+SCAN_INPUTS = $(STITCHED_NETLIST) scripts/scan_shift.py scripts/sim_cells.py $(SRAM_MODEL)
 
 $(CHECKS_DIR)/scan.sha256: $(SCAN_INPUTS) FORCE
 	$(call stamp,$(SCAN_INPUTS),$(SCAN_ARGS) $(SIMULATOR_VERSION))
@@ -76,7 +76,7 @@ $(CHECKS_DIR)/scan.passed: $(CHECKS_DIR)/scan.sha256 $(SIM_CELLS)
 	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) \
 	    --bench $(CHECKS_DIR)/scan_shift_tb.v --summary $(CHECKS_DIR)/scan_chains.json \
 	    | tee $(CHECKS_DIR)/scan.rpt
-	$(call checks_simulate,-f $(SIM_CELLS) sim/fakeregfile_128x64.v $(STITCHED_NETLIST) \
+	$(call checks_simulate,-f $(SIM_CELLS) $(SRAM_MODEL) $(STITCHED_NETLIST) \
 	    $(CHECKS_DIR)/scan_shift_tb.v,scan_shift_tb) > $(CHECKS_DIR)/scan_sim.log 2>&1 \
 	    || { tail -n 25 $(CHECKS_DIR)/scan_sim.log; exit 1; }
 	grep -q '^SHIFT PASS' $(CHECKS_DIR)/scan_sim.log
@@ -88,9 +88,9 @@ scan-shift: $(CHECKS_DIR)/scan.passed
 # four-state reset check on the rtl (of design.json unless XCHECK_RTL names other files) and on a
 # netlist, the stitched one unless XCHECK_NETLIST names another
 XCHECK_RTL ?= $(RTL)
-XCHECK_RTL_INPUTS = $(XCHECK_RTL) sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v scripts/reset_xcheck_tb.sv
+XCHECK_RTL_INPUTS = $(XCHECK_RTL) sim/ICGx1_ASAP7_75t_R.v $(SRAM_MODEL) scripts/reset_xcheck_tb.sv
 XCHECK_NETLIST ?= $(STITCHED_NETLIST)
-XCHECK_NETLIST_INPUTS = $(XCHECK_NETLIST) sim/fakeregfile_128x64.v scripts/reset_xcheck_tb.sv scripts/sim_cells.py
+XCHECK_NETLIST_INPUTS = $(XCHECK_NETLIST) $(SRAM_MODEL) scripts/reset_xcheck_tb.sv scripts/sim_cells.py
 
 $(CHECKS_DIR)/xcheck_rtl.sha256: $(XCHECK_RTL_INPUTS) FORCE
 	$(call stamp,$(XCHECK_RTL_INPUTS),$(SIMULATOR_VERSION))

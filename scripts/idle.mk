@@ -13,7 +13,7 @@ IDLE_VCD = $(CHECKS_DIR)/idle.vcd
 IDLE_ARGS = --scope $(IDLE_SCOPE) --window-ns $(IDLE_WINDOW_NS) --clock-port clk --clock-port hclk \
     --macro-clock-pin rclk --macro-clock-pin wclk --limit-mw $(IDLE_LIMIT_MW) --sram-assumed-mw $(IDLE_SRAM_ASSUMED_MW)
 IDLE_INPUTS = $(FINAL_NETLIST) $(PNR_DIR)/final.spef $(FINAL_DEF) $(IDLE_CONSTRAINTS) \
-    $(filter-out $(IDLE_CONSTRAINTS),$(SDC_INPUTS)) sim/fakeregfile_128x64.v scripts/sim_cells.py \
+    $(filter-out $(IDLE_CONSTRAINTS),$(SDC_INPUTS)) $(SRAM_MODEL) scripts/sim_cells.py \
     scripts/idle_tb.sv scripts/idle_power.tcl scripts/idle_power.py
 
 $(CHECKS_DIR)/idle_power.sha256: $(IDLE_INPUTS) FORCE
@@ -22,7 +22,7 @@ $(CHECKS_DIR)/idle_power.sha256: $(IDLE_INPUTS) FORCE
 $(CHECKS_DIR)/idle_power.passed: $(CHECKS_DIR)/idle_power.sha256 $(SIM_CELLS)
 	@mkdir -p $(@D)
 	rm -f $(IDLE_VCD)
-	timeout $(IDLE_TIME_LIMIT) $(call checks_simulate_random,-f $(SIM_CELLS) sim/fakeregfile_128x64.v \
+	timeout $(IDLE_TIME_LIMIT) $(call checks_simulate_random,-f $(SIM_CELLS) $(SRAM_MODEL) \
 	    $(FINAL_NETLIST) scripts/idle_tb.sv +window_start=$(IDLE_WINDOW_START_NS) \
 	    +window_length=$(IDLE_WINDOW_NS) +vcd=$(IDLE_VCD),idle_tb,$(TOP)) > $(CHECKS_DIR)/idle_sim.log 2>&1 \
 	    || { tail -n 25 $(CHECKS_DIR)/idle_sim.log; exit 1; }
