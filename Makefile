@@ -31,6 +31,11 @@ DESIGN ?= design.json
 FUNC_SDC ?= constraints/func.sdc
 FLOW_SETTINGS ?=
 
+# the SRAM cell and its simulation model; a part on other files names its own
+SRAM_CELL ?= fakeregfile_128x64
+SRAM_MODEL = sim/$(SRAM_CELL).v
+export SRAM_CELL
+
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 CONFIG ?= signoff/$(TOP).toml
@@ -213,5 +218,14 @@ lowpower-signoff:
 lowpower-%:
 	$(LOWPOWER_MAKE) $*
 
-.PHONY: synth equiv early bench ci ci-copies signoff signoff-release released-check grade-signoff eco2-signoff compact-signoff lowpower-signoff tools-present FORCE
+# the low-power part on 64-word register files, placed and routed anew in the 1 GHz part's outline
+RF64_MAKE = $(MAKE) --no-print-directory GRADE=rf64/rf64.mk
+
+rf64-signoff:
+	$(RF64_MAKE) signoff-rf64
+
+rf64-%:
+	$(RF64_MAKE) $*
+
+.PHONY: synth equiv early bench ci ci-copies signoff signoff-release released-check grade-signoff eco2-signoff compact-signoff lowpower-signoff rf64-signoff tools-present FORCE
 FORCE:

@@ -1,0 +1,3 @@
+# the shift constraints, on the 64-word files
+set sram_cells fakeregfile_64x64
+source constraints/shift.sdc
