@@ -110,17 +110,18 @@ BENCH_INPUTS ?=
 bench: $(BENCH_INPUTS)
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
-# every step runs, and the last line counts them. The benches of the five configurations run two at
+# every step runs, and the last line counts them. The benches of the six configurations run two at
 # a time in the background, each on its own copy and output folder, while the other steps run in
 # turn; the benches' logs follow at the end. Five benches side by side ran the machine out of memory
 # in their compilers. The patched copies are made first, so that no two makes write one copy.
-CI_BENCHES = bench eco1-bench grade-bench eco2-bench lowpower-bench
+CI_BENCHES = bench eco1-bench grade-bench eco2-bench lowpower-bench rf64-bench
 CI_BENCH_JOBS = 2
 CI_STEPS = checks-cases reset-xcheck place_global check_floorplan equiv early \
     grade-reset-xcheck grade-place_global grade-check_floorplan grade-check-spares grade-equiv grade-early \
     eco2-reset-xcheck eco2-equiv compact-design-file compact-pin-table compact-place_global compact-check_floorplan \
     compact-equiv compact-early lowpower-design-file lowpower-rtl-proof lowpower-place_global lowpower-check_floorplan \
-    lowpower-equiv lowpower-early
+    lowpower-equiv lowpower-early rf64-design-file rf64-rtl-proof rf64-place_global rf64-check_floorplan rf64-equiv \
+    rf64-early
 
 ci-copies:
 	$(MAKE) --no-print-directory build/eco1/src/applied
@@ -128,6 +129,7 @@ ci-copies:
 	$(ECO2_MAKE) build/1ghz_eco2/src/applied
 	$(COMPACT_MAKE) build/compact/src/applied
 	$(LOWPOWER_MAKE) build/lowpower/src/applied
+	$(RF64_MAKE) build/rf64/src/applied
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -156,8 +158,8 @@ doc/layout.png: $(PNR_DIR)/route.png
 # SIGNOFF_ARGS passes --record or --release to the sign-off runs. Release 1.0 is built and signed
 # off first, then the ECO on its routed database, then the 1 GHz grade, which starts from the ECO's
 # layout and abstract, then the metal-only change on the grade's routed database, the compact
-# derivative, whose plan reads the grade's layout, and last its low-power part, whose frozen pins are
-# the compact derivative's.
+# derivative, whose plan reads the grade's layout, its low-power part, whose frozen pins are the compact
+# derivative's, and last the low-power part on 64-word files, whose frozen pins are release 1.4's.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -167,6 +169,7 @@ signoff:
 	$(MAKE) --no-print-directory eco2-signoff
 	$(MAKE) --no-print-directory compact-signoff
 	$(MAKE) --no-print-directory lowpower-signoff
+	$(MAKE) --no-print-directory rf64-signoff
 	$(MAKE) --no-print-directory released-check
 
 # each rebuilt routed layout against the checksum of its released layout, so that a metal-only fix
