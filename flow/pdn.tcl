@@ -61,13 +61,16 @@ proc build_grid {strap_centre} {
   define_pdn_grid -name sram -macro -cells $::sram_cell -halo [lrepeat 4 $halo] -voltage_domains CORE
   add_pdn_connect -grid sram -layers {M4 M9} -max_columns $sram_stack_columns
 
-  # M5 straps under the VDD straps over an SRAM, joined to its M4 supply pins at each crossing and
-  # to the M9 strap along their length. One VDD strap crosses each SRAM and two VSS straps, so VDD
-  # binds. A macro grid's offset counts from the SRAM's edge, and every column stands whole strap
-  # pitches from the first.
+  # M5 straps under the M9 straps of the nets named over an SRAM, joined to its M4 supply pins at
+  # each crossing and to the M9 strap along their length. One VDD strap crosses each 128-word SRAM
+  # and two VSS straps, so VDD binds there. A macro grid's offset counts from the SRAM's edge, and
+  # every column stands whole strap pitches from the first.
   if {$sram_m5_width ne ""} {
-    add_pdn_stripe -grid sram -layer M5 -nets VDD -width $sram_m5_width -pitch $strap_pitch \
-      -offset [expr {fmod($strap_centre + $strap_pitch / 2 - [lindex $columns 0], $strap_pitch)}]
+    foreach net $::sram_m5_nets {
+      set shift [expr {$net eq "VDD" ? $strap_pitch / 2 : 0}]
+      add_pdn_stripe -grid sram -layer M5 -nets $net -width $sram_m5_width -pitch $strap_pitch \
+        -offset [expr {fmod($strap_centre + $shift - [lindex $columns 0], $strap_pitch)}]
+    }
     add_pdn_connect -grid sram -layers {M4 M5}
     # the vias to M9 stand apart along the strap, so that their landings on M6 to M8 keep to
     # those layers' width and via spacing rules

@@ -39,6 +39,8 @@ set sram_stack_columns 1
 set sram_m5_width {}
 # pitch in um of the vias from those straps to M9
 set sram_m5_via_pitch 0.5
+# nets of those straps, each under its own M9 straps
+set sram_m5_nets VDD
 
 # placement
 set place_density 0.62

@@ -26,6 +26,11 @@ set sram_places {
 set macro_outer_halo 1.0
 set min_strip_width 3.5
 
+# power grid
+# every file is loaded at a 128-word SRAM's current, and VSS bound on the first layout, so the files
+# get M5 straps of both nets
+set sram_m5_nets {VDD VSS}
+
 # placement
 set place_density 0.66
 

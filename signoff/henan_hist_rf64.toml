@@ -14,6 +14,10 @@ gds = "$pnr/final.gds"
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# the frozen start, release 1.4's routed layout, places the 128-word file
+[[macro]]
+name = "fakeregfile_128x64"
+
 [[mode]]
 name = "func"
 sdc = ["rf64/func.sdc"]
