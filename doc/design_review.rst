@@ -997,3 +997,91 @@ Findings from reading release 1.5:
        README keeps the design, the picture, the targets by release, closed and open items, build
        and test, the required tools and the documents.
      - the README's size (12,943 characters at commit 5e4d15a)
+
+Low-power part on 64-word register files (release 1.7)
+-------------------------------------------------------
+
+The plan of release 1.7, release 1.6's design with each SRAM built from two ``fakeregfile_64x64``
+files in release 1.4's outline, was read against the requirements, the rest of the plan, the
+released plan and runs of releases 1.5 and 1.6, and the kit's LEF and Liberty of both files. Q-1
+to Q-3 were answered in the plan before any layout. The same severity scale applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - Q-1
+     - Loading each 64-word file at 1.667 mW for the IR analysis assumes that the two halves of a
+       replica share its accesses. With a bin count of 512 or less (a 256-bin histogram of 8-bit
+       pixels) every index has bit 9 clear, every access of a replica falls on its low half, and
+       that half draws a 128-word SRAM's 3.333 mW while the analysis loads it at half of that.
+     - high
+     - Every file is loaded at 3.333 mW. The workload bar is stated like for like, release 1.6's
+       55.09 mW of instance power with 16 x 3.333 mW assumed (108.41 mW). The grid below M9 is
+       strengthened over the files where the first layout needs it.
+     - sign-off's IR drop per rail and ``power_mw``; the instance power in the before-and-after
+       table (run rf64-signoff; the first layout gave 2.25% on VSS, and M5 straps of both nets
+       over the files brought it to 1.07%)
+   * - Q-2
+     - With 1 um halos north and south of every file a column of four is 120 um, the strips
+       outside the pairs get no rows and placeable area is about 5,790 um2: 71% at the start and
+       about 76% placed. The central channel holds 1,680 um2 of rows for the 1,662 um2 of intake,
+       merge and allocator that the grade placed, and the readout's output registers have no
+       region near the east pins. The two-row fallback's middle band is 13.4 um, not 17 um.
+     - high
+     - The files of a column abut, with halos only at the column ends (1 um) and on the pin side
+       (2 um) and no strips outside the pairs. Region widths come from the measured unit areas,
+       every region near 65% and none above 70% at placement, the output registers in the bands.
+     - the floorplan trials at placement with density by region, the two-row arrangement
+       recorded as rejected (run rf64-plan); the floorplan check
+   * - Q-3
+     - A wrapper proof whose relation maps only the words fails from equal arrays with the
+       128-word file's read data at 0, the select at 0 and the low half's read data at 1: the
+       wrappers differ with ``ren`` low until the next read. Neither wrapper has a reset, so a
+       proof from reset shows nothing. The pipelines and the readout use read data only in the
+       cycle after a read, so loading the select register in every cycle passes the bench.
+     - medium
+     - The wrapper proof is by induction on a relation that also equates the 128-word read data
+       with the selected half's. Faults of the select register's qualification are judged on a
+       side-by-side random simulation of both wrappers as well as on the bench.
+     - the wrapper proof and its bad copies; the hand-made faults on the bench and on the
+       side-by-side simulation (run rf64-faults)
+
+Findings from reading release 1.6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - L-1
+     - The skew check counts 510 port registers on release 1.6 against 508 on release 1.5, with
+       the same ports and no record of which two were added or why.
+     - low
+     - The records name the registers that differ and the ports that reach them, and say whether
+       the count follows the layout or the design. Release 1.7's list is recorded the same way.
+     - the skew check's port-register lists, 1.5 against 1.6 and 1.6 against 1.7 (run
+       rf64-signoff)
+   * - L-2
+     - The SRAM gates' report gave 75.5 to 77.1 ps of slew at SS on the skew check's parasitics,
+       while sign-off's worst path shows 102.6 ps at the gated pin of ``u_pipe_5``.
+     - low
+     - The gates' report reads the parasitics and corner of sign-off's timing.
+     - the gates' report beside sign-off's slew at each gated pin (run rf64-signoff)
+   * - L-3
+     - Nothing checks the SRAM gates' test enable: a copy that ties the wrappers' ``scan_en`` to 0
+       passes both proofs and the bench.
+     - low
+     - A trace of each SRAM gate's test-enable pin to the ``scan_en`` port in the routed netlist,
+       seen to fail on a netlist with one tied low.
+     - the trace on release 1.7 and on the bad netlist (``make rf64-test-enable``,
+       ``make rf64-test-enable-case``)
