@@ -1846,3 +1846,119 @@ gate's simulation models (the gates proved as enables) and the rest with each wr
 its pins. CI adds the copy's bench, coverage and mutants, its flow to global placement, its
 floorplan check, the proof of its placed netlist and its early sign-off, about five minutes beside
 release 1.5's steps.
+
+Release 1.7: the low-power part on 64-word register files
+----------------------------------------------------------
+
+Release 1.7 is release 1.6's design, release 1.4's function with each SRAM clock pin gated by its
+own port's enable, for an SoC whose memory set offers the 1R1W register file at 64 words and no
+deeper. Each 128-word SRAM is built from two ``fakeregfile_64x64`` files (8.36 x 28.0 um, pins on
+the west edge on M4, a 6-bit address, and otherwise the 128-word file's timing, 1.345 pJ per
+clock-pin edge and 128.9 uW of leakage). The part is a drop-in for release 1.4's slot: its
+outline (90.45 x 135.54 um), ports, pin shapes and order, M9 straps at 8.912 um and reserved M7
+tracks stay. Every target of release 1.6 holds, with idle power at most 5 mW by the project's
+measurement and sign-off's workload power at most 108.41 mW, which is release 1.6's bar of
+55.09 mW of instance power with 16 x 3.333 mW of SRAM power assumed. The RTL gets a fifth patch on
+the copy (``rf64/rtl.patch``), and the flow's stages are the grade's with ``lowpower/settings.tcl``
+and ``rf64/settings.tcl`` read after ``grade/settings.tcl``.
+
+Two-file wrapper
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - low half (``u_macro_lo``, words 0 to 63)
+     - high half (``u_macro_hi``, words 64 to 127)
+   * - read enable
+     - ``ren & !raddr[6]``
+     - ``ren & raddr[6]``
+   * - write enable
+     - ``wen & !waddr[6]``
+     - ``wen & waddr[6]``
+   * - addresses
+     - ``raddr[5:0]``, ``waddr[5:0]``
+     - ``raddr[5:0]``, ``waddr[5:0]``
+   * - write data and mask
+     - both halves
+     - both halves
+   * - read clock gate, write clock gate
+     - ``u_read_clock_gate_lo``, ``u_write_clock_gate_lo``
+     - ``u_read_clock_gate_hi``, ``u_write_clock_gate_hi``
+
+One select register loads ``raddr[6]`` in a cycle with ``ren`` only, and the read data is the
+selected half's output. Both halves hold their outputs between reads and the select holds with
+them, so the read data at the wrapper's pins is the 128-word file's in every cycle, with or
+without a read. A read and a write of one word on one edge still return the old word, and no
+access interacts across halves, so the pipelines' forwarding is unchanged. Each of the four clock
+pins has its own gate, enabled by exactly the net on its own file's enable pin, with ``scan_en``
+as test enable, so an edge is removed only where the file ignores it. The select register (eight
+in all) is the only register added. It needs no reset, because ``ren`` is 0 after reset and the
+read data is not used before the first read.
+
+Floorplan
+~~~~~~~~~
+
+The grade's pins fix the data flow: intake on the west edge, the readout's data on the east with
+bank b's bits in quarter b of the core height, clocks, bus and test at the south. The files stand
+in four full-height columns of four, the two halves of each replica stacked with bank 0's or 1's
+below bank 2's or 3's. Replica 0's files are mirrored with pins east and replica 1's unmirrored
+with pins west, so each bank's two columns face a bank channel where its pipelines sit. The files
+of a column abut, 28.032 um apart so that every pin keeps to the M4 tracks, with 1 um keep-outs at
+the column ends and the outer sides and 2 um on the pin side. The column pairs stand at the west
+and east edges, whole strap pitches apart (die x 1.104, 25.680, 56.400 and 80.976 um), which
+leaves a central channel for intake, merge and allocator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size between keep-outs
+     - contents
+   * - bank channels (two)
+     - 12.216 um x full height
+     - the bank pipelines and the readout's replica sums
+   * - central channel
+     - 20.36 um x full height
+     - intake, merge, allocator
+   * - south band
+     - 36 rows below the columns
+     - clocks, register slave, control, readout output registers
+   * - north band
+     - 35 rows above the columns
+     - readout output registers
+
+The start utilization is 64.89% (run rf64-layout). The two-row arrangement with half-height
+stacks at the grade's columns was tried at placement and rejected (run rf64-plan): it cannot keep
+release 1.4's M9 straps without a cut, and it placed with 5.9% more wire. The density by region
+at placement, which should be near 65% and at most 70% in every region, is not yet measured.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The files' clock pins toggle only in their own half's accesses, so the clock-pin edges at work are
+release 1.6's, shared between the halves. File leakage doubles to 16 x 0.129 mW, and 16 more gates
+run. The expected instance power on the workload is about 53.5 mW against release 1.6's 51.8 mW,
+and idle about 4.7 mW against release 1.6's 3.44 mW. If idle exceeds 5 mW, the levers that the
+measured breakdown supports come first (the free-running datapath registers of run power-plan,
+the tree's idle power), before any layout change.
+
+The IR analysis loads every file at 3.333 mW, a 128-word SRAM's figure at 1 GHz. An even split
+between the halves would not hold: with a bin count of 512 or less every index has bit 9 clear,
+and each replica's whole access rate falls on its low half (review finding Q-1). The expected
+drop is near 1.85% against 2%. On the first layout VSS gave 2.25%, because the files' supply pins
+reached the grid only through the grade's M5 VDD straps, so each file column gets M5 straps of
+both nets under the M9 straps (``sram_m5_nets``), which gave 1.26% on VDD and 1.07% on VSS.
+
+Timing, clocks and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read multiplexer and the longer read wires lie on the SRAM read paths, which had +104.3 ps at
+SS in the grade. About 30 ps for the multiplexer and wires, up to 9.2 ps of the gate's offset at SS
+and about 4 ps of OCV on the unshared clock path leave about +61 ps. The tree stage places the 32
+gates beside their pins as ICGx4, each fed from the tree net whose arrival through the gate comes
+nearest the registers' mean at SS, as in release 1.6. Hold keeps release 1.6's 10 ps margin. Spare
+islands are planned by region for a 15 um reach (60 islands). The project's checks run on the part
+as on release 1.6, with a side-by-side random run of both wrappers, hand-made wrapper faults and a
+trace of each gate's test enable to ``scan_en`` added.
