@@ -497,3 +497,8 @@ Revisions
      - the compact part with each SRAM clock gated by its own port's enable, with exactly the
        function, registers, ports, timing, footprint, pins and supply straps of 1.5; only power
        changes (*Henan-HIST integration notes*, section Release 1.6)
+   * - 1.7
+     - release 1.6's design on sixteen 64-word register files, two for each SRAM, in the slot of
+       the 1 GHz part, with exactly the function, registers, ports and timing of 1.4 and its
+       outline, pins and supply straps; only power and the layout inside change (*Henan-HIST
+       integration notes*, section Release 1.7)

@@ -398,3 +398,31 @@ write enable is a function of three flops' terms, the pipeline's write, the star
 zero write and the kept readout's fold write, and has no register of its own. ``hist_sram`` has a
 ``scan_en`` input for the test enables, wired from ``hist_bank_pipe``. The layout places each gate
 as an ICGx4 beside its pin (*Henan-HIST plan*, section Release 1.6).
+
+Release 1.7: two-file SRAM wrapper
+----------------------------------
+
+In release 1.7 each ``hist_sram`` holds two 64-word files, selected by bit 6 of the word address,
+with the same pins as release 1.6's wrapper. Every register and every other net of the units is
+that of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance or register in ``u_pipe_N.u_sram``
+     - function
+   * - ``u_macro_lo``, ``u_macro_hi``
+     - ``fakeregfile_64x64`` holding words 0 to 63 and 64 to 127, addressed by ``raddr[5:0]`` and
+       ``waddr[5:0]``, each given the write data and mask
+   * - ``read_select``
+     - loads ``raddr[6]`` in a cycle with ``ren``, and holds otherwise; selects the half whose
+       output drives ``rdata``
+   * - ``u_read_clock_gate_lo``, ``u_read_clock_gate_hi``
+     - gate ``rclk`` of their file, enabled by ``ren && !raddr[6]`` and ``ren && raddr[6]``
+   * - ``u_write_clock_gate_lo``, ``u_write_clock_gate_hi``
+     - gate ``wclk`` of their file, enabled by ``wen && !waddr[6]`` and ``wen && waddr[6]``
+
+Each gate's enable is the net on its own file's enable pin, and every gate takes ``scan_en`` as
+its test enable. Both files hold their outputs between reads and ``read_select`` holds with them,
+so ``rdata`` equals the 128-word file's output in every cycle. ``read_select`` has no reset: it is
+loaded by the first read, and ``rdata`` is not used before it.
