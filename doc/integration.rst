@@ -789,3 +789,48 @@ of spare cells with the grade's mix (every logic cell within 12.7 um of an islan
 The scan chains are stitched anew, 8 chains of 798 or 799 flops with one lockup latch, and with
 ``scan_en`` high every SRAM clock gate is open, so test patterns must be generated from release
 1.6's netlist.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's design on sixteen 64-word register files, two for each SRAM, built as
+a drop-in for release 1.4's slot in the 1 GHz part: its function, registers, ports, port budgets,
+modes, reset sequence and software interface are release 1.4's, and its outline (90.45 x
+135.54 um), pin shapes, pin order (``grade/pins.txt``), M9 straps at 8.912 um and reserved M7
+tracks are release 1.4's. Sign-off holds the ports, pins, pin order and outline to release 1.4's
+routed layout. Cells, files and wires are placed and routed anew.
+
+At work, sign-off's workload figure is 107.71 mW at TT (development build, layout of commit
+71fbb0c), against its bar of 108.41 mW. It includes the 3.333 mW that the IR analysis assumes for
+each of the sixteen files (53.33 mW), so the cells' and files' own power is 54.38 mW, against
+release 1.6's 51.8 mW and its bar of 55.09 mW. The core's power budget should say which of the two
+figures it takes, since the assumed file power is not activity of the files' views and is twice
+what two halves sharing one access stream can draw. Idle power is not yet measured on this build.
+
+The block's own static drop from its M9 pins, with 3.333 mW for each file, is 1.26% on VDD and
+1.07% on VSS, so the core's grid may take 0.74 and 0.93 points of the 2% on the two rails.
+
+The trees are built anew. The DSP core sees the same two clock ports and must balance its tree to
+the new mean arrivals at the port registers (sign-off's clock check, development build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 204.1 ps
+     - 152.6 ps
+     - 124.4 ps
+   * - ``hclk``
+     - 64.4 ps
+     - 47.2 ps
+     - 37.6 ps
+
+The 508 port registers of ``clk`` lie within 16.8 ps of their mean at SS. The block holds 60
+islands of spare cells; none is in use. The scan chains are stitched anew, 8 chains of 803 flops
+with one lockup latch, and with ``scan_en`` high all 32 file clock gates are open, so test
+patterns must be generated from release 1.7's netlist. The hand-off folder
+``build/rf64/handoff/`` is not yet built and checked for this release.
