@@ -844,3 +844,28 @@ The known weaknesses of releases 1.0 to 1.6 are:
 - CI runs release 1.6's flow only through global placement; its routed layout, proofs, idle
   measurement and sign-off run in ``make signoff``. Its bench runs with the others two at a time
   beside the other steps, after five side by side ran out of memory on a loaded machine.
+
+Release 1.7 (in progress)
+-------------------------
+
+Release 1.7 is release 1.6's design on sixteen ``fakeregfile_64x64`` files, two for each SRAM,
+as a drop-in for release 1.4's slot in the 1 GHz part (*Henan-HIST plan*, section Release 1.7).
+It is not yet released. The development build of the layout of commit 71fbb0c gave ``SIGNOFF
+PASS`` with ``--record`` (run rf64-layout): setup +78.9 ps at SS, hold +9.6 ps at FF, workload
+power 107.71 mW against 108.41 mW, IR drop 1.26% on VDD and 1.07% on VSS, 19,135 cells
+synthesized, 508 port registers of ``clk`` within 16.8 ps of their mean at SS, DRC, LVS and routing
+clean. Its wrapper faults are in run rf64-faults and its floorplan trials in run rf64-plan.
+
+Known weaknesses and open items of the development build:
+
+- global routing left 5 overflowed M6 tracks over a file column, which detailed routing cleared
+  (0 violations); detailed routing was started before the overflow was removed;
+- the floorplan check counts 8 SRAMs and the grade's 52% start target, so it fails on the part,
+  and CI's floorplan and early sign-off steps for the part are out until it serves;
+- the RTL proofs (the copy against release 1.4, the wrapper by induction on the relation of Q-3)
+  are not yet in, so the side-by-side random run of both wrappers stands alone beside the bench;
+- idle power, skew over the 32 file clock pins, the gates' report on sign-off's parasitics (L-2),
+  the port-register records (L-1), density by region and the hand-off are not yet measured or
+  built;
+- the bench cannot see a select register loaded in every cycle (fault 01 of run rf64-faults); the
+  side-by-side run does.
