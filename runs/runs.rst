@@ -548,3 +548,33 @@ spare-layout).
      - 0 (sign-off drc)
      - 52%, 52%, 54.4%, 54.4%, 64.1% and 64.1%
      - 17,823, 18,034, 18,560, 18,533, 18,533 and 18,573 synthesized
+   * - `rf64-plan <rf64-plan.rst>`_
+     - a3f00e1, 71fbb0c
+     - global placement of two floorplans
+     - +78.3 and +73.9 (estimate)
+     - 0
+     - not timed
+     - 0.0988 and 0.0991 (placement)
+     - none
+     - 64.89% and 65.06% at the start
+     - 19,151 synthesized
+   * - `rf64-layout <rf64-layout.rst>`_
+     - a3f00e1, 71fbb0c
+     - GDS, full sign-off with ``--record`` (FAIL, then PASS)
+     - +78.9 (sign-off, run 2)
+     - 0
+     - +9.6 (sign-off, run 2)
+     - 2 and 5 tracks
+     - 0 (sign-off drc)
+     - 64.89% at the start
+     - 19,135 synthesized
+   * - `rf64-faults <rf64-faults.rst>`_
+     - 7dbdd66
+     - bench, side-by-side run and trace of 8 wrapper faults
+     - not timed
+     -
+     - not timed
+     -
+     -
+     -
+     -
