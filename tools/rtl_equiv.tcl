@@ -49,6 +49,28 @@ proc scan_out_to_wire {path} {
     write_text $path $header$body
 }
 
+proc add_unread_scan_en {path} {
+    set text [read_text $path]
+    if {![regexp {\yinput scan_en;} $text]} {
+        set header_end [string first ";" $text]
+        write_text $path \
+            "[string range $text 0 $header_end-2], scan_en);\n  input scan_en;[string range $text $header_end+1 end]"
+    }
+}
+
+# the library's clock gate takes the place of any module of its name, so the gate model and its
+# instance are renamed in the proof's copy of the sources
+proc rename_gate_model {files folder} {
+    set gate_cell ICGx1_ASAP7_75t_R
+    set sources {}
+    foreach file $files {
+        set copy $folder/[file tail $file]
+        write_text $copy [string map [list $gate_cell ${gate_cell}_model] [read_text $file]]
+        lappend sources $copy
+    }
+    return $sources
+}
+
 proc run_job {name lines} {
     lappend lines "threads: 4" "budget_wall_s: 600" "report_json: '$name.json'" "log_file: '$name.log'"
     write_text $::work/$name.yaml [join $lines \n]\n
@@ -80,15 +102,7 @@ proc run_job {name lines} {
 set failed 0
 switch $part {
     wrapper {
-        # the library's clock gate takes the place of any module of its name, so the gate model and
-        # its instance are renamed in the proof's copy of the sources
-        set gate_cell ICGx1_ASAP7_75t_R
-        set sources {}
-        foreach file $copy_files {
-            set copy $work/source/[file tail $file]
-            write_text $copy [string map [list $gate_cell ${gate_cell}_model] [read_text $file]]
-            lappend sources $copy
-        }
+        set sources [rename_gate_model $copy_files $work/source]
 
         exec gatesyn ref --top hist_sram --findings $work/in/reference.findings -o $work/in/reference.v \
             {*}$reference_files >@ stdout 2>@ stderr
@@ -96,12 +110,7 @@ switch $part {
 
         # release 1.4's wrapper has no scan_en: it gets an input of that name that nothing reads, so
         # that the ports match, and the input is left free in both designs
-        set text [read_text $work/in/reference.v]
-        if {![regexp {\yinput scan_en;} $text]} {
-            set header_end [string first ";" $text]
-            write_text $work/in/reference.v \
-                "[string range $text 0 $header_end-2], scan_en);\n  input scan_en;[string range $text $header_end+1 end]"
-        }
+        add_unread_scan_en $work/in/reference.v
 
         # the memory array is state on both sides, and free registers let the search pair it
         set failed [run_job wrapper {
@@ -115,6 +124,111 @@ switch $part {
             "fine_cells: both"
             "clock: ['clk']"
         }]
+    }
+    halves {
+        set sources [rename_gate_model $copy_files $work/source]
+
+        exec gatesyn ref --top hist_sram --findings $work/in/reference.findings -o $work/in/reference.v \
+            {*}$reference_files >@ stdout 2>@ stderr
+        write_gates hist_sram $work/in/copy.gates.v {--mem-max-bits 8192} $sources
+        add_unread_scan_en $work/in/reference.v
+
+        # the wrapper on two files against release 1.4's, with the models of the files and of the
+        # gates, scan_en free. Strict mode finds no relation for the held read data, so the job is
+        # one way: each power-up of the copy acts as one of release 1.4's.
+        set failed [run_job gates {
+            "input_paths: ['in/reference.v', 'in/copy.gates.v']"
+            "verilog_design1_top: 'hist_sram'"
+            "verilog_design2_top: 'hist_sram'"
+            "mode: replace"
+            "registers: free"
+            "golden_x: free"
+            "coarse_cells: true"
+            "fine_cells: both"
+            "clock: ['clk']"
+        }]
+        if {$expect ne "equal" || $failed} {
+            exit $failed
+        }
+
+        # the relation by induction, both ways, with each gate open: the files then see every edge
+        # and act on their own enables, which the job above holds equal to the gates' enables. With
+        # the gates' latches the step of the relation alone is left undecided.
+        file mkdir $work/enables
+        write_text $work/enables/clock_gate.v [join {
+            "module clock_gate (input clk, input enable, input test_enable, output gated_clk);"
+            "  assign gated_clk = clk;"
+            "endmodule"
+        } \n]\n
+        set open_sources [list $work/enables/clock_gate.v]
+        foreach source $sources {
+            if {![regexp {\ymodule\s+(clock_gate|ICGx1_ASAP7_75t_R_model)\y} [read_text $source]]} {
+                lappend open_sources $source
+            }
+        }
+        write_gates hist_sram $work/in/copy.open.gates.v {--mem-max-bits 8192} $open_sources
+        write_gates hist_sram $work/in/reference.gates.v {--mem-max-bits 8192} $reference_files
+        add_unread_scan_en $work/in/reference.gates.v
+
+        # word a of the 128-word file is word a[5:0] of half a[6], and its read data is the read data
+        # of the half that the select register names
+        set forward [list \
+            "word old_rdata = A:u_macro.rdata_out\[63:0\]" \
+            "word low_rdata = B:u_macro_lo.rdata_out\[63:0\]" \
+            "word high_rdata = B:u_macro_hi.rdata_out\[63:0\]" \
+            "word select = B:read_select" \
+            "map old_rdata = select ? high_rdata : low_rdata"]
+        set backward [list \
+            "word old_rdata = B:u_macro.rdata_out\[63:0\]" \
+            "word low_rdata = A:u_macro_lo.rdata_out\[63:0\]" \
+            "word high_rdata = A:u_macro_hi.rdata_out\[63:0\]" \
+            "word select = A:read_select" \
+            "start select = 1'b0" \
+            "start low_rdata = old_rdata" \
+            "start high_rdata = old_rdata" \
+            "inv old_rdata == (select ? high_rdata : low_rdata)"]
+        for {set address 0} {$address < 128} {incr address} {
+            set half [expr {$address < 64 ? "lo" : "hi"}]
+            set word [expr {$address % 64}]
+            lappend forward "word old_$address = A:u_macro.mem\[$address\]\[63:0\]" \
+                "word ${half}_$word = B:u_macro_$half.mem\[$word\]\[63:0\]" \
+                "map old_$address = ${half}_$word"
+            lappend backward "word old_$address = B:u_macro.mem\[$address\]\[63:0\]" \
+                "word ${half}_$word = A:u_macro_$half.mem\[$word\]\[63:0\]" \
+                "start ${half}_$word = old_$address" \
+                "inv ${half}_$word == old_$address"
+        }
+        write_text $work/in/forward.lec [join $forward \n]\n
+        write_text $work/in/backward.lec [join $backward \n]\n
+
+        # a pass counts only where the relation alone gave the proof. The search may end a job before
+        # the step of its hints is through, so that step then runs alone, in eqcheck open.
+        foreach {name golden candidate} {forward reference.v copy.open.gates.v backward copy.open.gates.v reference.gates.v} {
+            set code [run_job $name [list \
+                "input_paths: \['in/$golden', 'in/$candidate'\]" \
+                "verilog_design1_top: 'hist_sram'" \
+                "verilog_design2_top: 'hist_sram'" \
+                "mode: replace" \
+                "registers: free" \
+                "golden_x: free" \
+                "coarse_cells: true" \
+                "fine_cells: both" \
+                "clock: \['clk'\]" \
+                "hints: \['in/$name.lec'\]"]]
+            if {!$code && ![regexp {end: they gave the proof} [read_text $work/$name.json]]} {
+                catch {exec eqcheck open --config $name.yaml $name.open 2>@ stderr} opened
+                puts $opened
+                if {![regexp -line {^proved, with all lemmas taken as true: nothing is open$} $opened]} {
+                    puts stderr "rtl proof job $name passed without the relation of its hints"
+                    set code 6
+                }
+            }
+            if {$code} {
+                set failed $code
+            } else {
+                puts "rtl proof job $name: the relation gave the proof"
+            }
+        }
     }
     top {
         set box_words {--blackbox hist_sram}
