@@ -862,8 +862,9 @@ Known weaknesses and open items of the development build:
   (0 violations); detailed routing was started before the overflow was removed;
 - the floorplan check counts 8 SRAMs and the grade's 52% start target, so it fails on the part,
   and CI's floorplan and early sign-off steps for the part are out until it serves;
-- the RTL proofs (the copy against release 1.4, the wrapper by induction on the relation of Q-3)
-  are not yet in, so the side-by-side random run of both wrappers stands alone beside the bench;
+- the wrapper proof holds ``scan_en`` free but opens the gates in its two relation jobs (a third
+  job proves each gate's enable equal to its file's), and a test enable tied to 0 or a gate enabled
+  by any read passes it; the trace of L-3 and the power figures see those;
 - idle power, skew over the 32 file clock pins, the gates' report on sign-off's parasitics (L-2),
   the port-register records (L-1), density by region and the hand-off are not yet measured or
   built;
