@@ -18,6 +18,9 @@ set clock_name [setting SKEW_CLOCK clk]
 set target_ps [setting SKEW_TARGET_PS 80]
 set port_pct [setting SKEW_PORT_PCT 5]
 set macro_pins [setting SKEW_MACRO_CLOCK_PINS "rclk wclk"]
+# optional: the number of macro clock pins that the design has, and a file for the port registers
+set macro_pin_count [expr {[info exists ::env(SKEW_MACRO_PIN_COUNT)] ? $::env(SKEW_MACRO_PIN_COUNT) : ""}]
+set port_list [expr {[info exists ::env(SKEW_PORT_LIST)] ? $::env(SKEW_PORT_LIST) : ""}]
 
 # layout and libraries
 foreach lef [setting SKEW_LEFS] { need_file $lef; read_lef $lef }
@@ -166,6 +169,10 @@ if {[llength $macros] == 0} {
     say "no macro clock pin named $macro_pins was found"
     set failed 1
 }
+if {$macro_pin_count ne "" && $macro_count != $macro_pin_count} {
+    say "$macro_count macro clock pins with an arrival, where the design has $macro_pin_count"
+    set failed 1
+}
 if {[llength $loaded]} {
     say "unannotated drivers with loads, timed without wire: [join [lrange $loaded 0 9] {, }]"
     set failed 1
@@ -193,6 +200,7 @@ foreach port [all_outputs] {
 }
 set checked 0
 set misses {}
+set listed {}
 foreach pin $registers {
     set name [get_full_name $pin]
     set inst [get_full_name [get_cells -of_objects $pin]]
@@ -202,6 +210,19 @@ foreach pin $registers {
     if {abs($offset) > $limit} {
         lappend misses [list $offset $name [lindex [dict get $port_regs $inst] 0]]
     }
+    lappend listed [list $inst [dict get $times $name] $offset [lsort -unique [dict get $port_regs $inst]]]
+}
+
+# every port register with its arrival and the ports that reach it, so that two layouts' lists compare
+if {$port_list ne ""} {
+    set list_out [open $port_list w]
+    puts $list_out [join {register arrival_ps offset_ps limit_ps verdict ports} \t]
+    foreach item [lsort -index 0 $listed] {
+        lassign $item inst time offset ports
+        puts $list_out [join [list $inst [format %.1f $time] [format %.1f $offset] [format %.1f $limit] \
+            [expr {abs($offset) > $limit ? "FAIL" : "pass"}] [join $ports " "]] \t]
+    }
+    close $list_out
 }
 set verdict [expr {[llength $misses] == 0 && $checked > 0 ? "pass" : "FAIL"}]
 if {$checked == 0 || [llength $misses]} { set failed 1 }

@@ -40,11 +40,14 @@ check-rules: $(CHECKS_DIR)/rules.passed
 SKEW_CONSTRAINTS ?= $(FUNC_SDC)
 SKEW_INPUTS = $(ROUTED_DEF) $(SKEW_CONSTRAINTS) $(filter-out $(SKEW_CONSTRAINTS),$(SDC_INPUTS)) scripts/check_skew.tcl
 
+# a part may add settings of the script, such as its count of macro clock pins
+SKEW_OPTIONS ?=
+
 $(CHECKS_DIR)/skew_%.sha256: $(SKEW_INPUTS) FORCE
-	$(call stamp,$(SKEW_INPUTS) $(call corner_libs,$*),$*)
+	$(call stamp,$(SKEW_INPUTS) $(call corner_libs,$*),$* $(SKEW_OPTIONS))
 
 $(CHECKS_DIR)/skew_%.passed: $(CHECKS_DIR)/skew_%.sha256
-	SKEW_CORNER=$* SKEW_REPORT=$(CHECKS_DIR)/skew_$*.rpt \
+	SKEW_CORNER=$* SKEW_REPORT=$(CHECKS_DIR)/skew_$*.rpt $(SKEW_OPTIONS) \
 	    SKEW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" SKEW_LIBS="$(call corner_libs,$*)" \
 	    SKEW_DEF=$(ROUTED_DEF) SKEW_SDC="$(SKEW_CONSTRAINTS)" SKEW_RCX_RULES=$(CHECKS_KIT)/rcx_patterns.rules \
 	    $(CHECKS_TIMER) -log $(CHECKS_DIR)/skew_$*.log scripts/check_skew.tcl > /dev/null \
@@ -122,6 +125,7 @@ include scripts/idle.mk
 
 # each check must reject its bad input in tests/cases, and with a verdict, not a read error
 CASES_DIR = $(CHECKS_DIR)/cases
+PLANNED_CASE_LEFS = --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(CHECKS_KIT)/lef/fakeregfile_64x64.lef)
 SPARE_CASE_ARGS = --start tests/cases/spares/start.def --settings tests/cases/spares/settings.tcl \
     --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF))
 
@@ -133,6 +137,12 @@ checks-cases: $(SIM_CELLS) idle-power-cases
 	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) --sram-lib $(SRAM_LIB) \
 	    --limits signoff/henan_hist_compact.limits.toml --signoff-mw 8.88 --clock clk --title case \
 	    > $(CASES_DIR)/power_breakdown.txt 2>&1; test $$? -eq 1 && grep -q 'no unit rule matches' $(CASES_DIR)/power_breakdown.txt
+	$(PYTHON) scripts/power_breakdown.py --instances tests/cases/power_breakdown/half_missing.tsv \
+	    --power-log tests/cases/power_breakdown/power.log --activity tests/cases/power_breakdown/half_missing.tcl \
+	    --def tests/cases/power_breakdown/half_missing.def --netlist tests/cases/power_breakdown/half_missing.v \
+	    $(PLANNED_CASE_LEFS) --sram-lib $(CHECKS_KIT)/lib/NLDM/fakeregfile_64x64.lib \
+	    --limits signoff/henan_hist_rf64.limits.toml --signoff-mw 8.879 --clock clk --title case \
+	    > $(CASES_DIR)/power_half_missing.txt 2>&1; test $$? -eq 2 && grep -q 'no SRAM holds the hi half' $(CASES_DIR)/power_half_missing.txt
 	$(PYTHON) scripts/check_rules.py --def tests/cases/rules/clean.def --dense tests/cases/rules/dense_cells.txt \
 	    $(RULES_KIT) --clock-port clk --report $(CASES_DIR)/rules_clean.rpt
 	$(PYTHON) scripts/check_rules.py --def tests/cases/rules/bad.def --dense tests/cases/rules/dense_cells.txt \
@@ -155,6 +165,19 @@ checks-cases: $(SIM_CELLS) idle-power-cases
 	    --placed tests/cases/floorplan/bad_placement.def --settings flow/settings.tcl \
 	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) \
 	    --report $(CASES_DIR)/floorplan_bad.rpt; test $$? -eq 1 && grep -q '^FLOORPLAN FAIL' $(CASES_DIR)/floorplan_bad.rpt
+	$(PYTHON) scripts/check_floorplan --start tests/cases/floorplan/planned_good.def \
+	    --placed tests/cases/floorplan/planned_good.def --settings flow/settings.tcl \
+	    --settings tests/cases/floorplan/planned.tcl $(PLANNED_CASE_LEFS) --report $(CASES_DIR)/floorplan_planned_good.rpt; \
+	    test $$? -eq 1 && grep -q '^pass macros: 16 SRAMs of 16 planned' $(CASES_DIR)/floorplan_planned_good.rpt \
+	    && grep -q '^pass keep-outs' $(CASES_DIR)/floorplan_planned_good.rpt
+	$(PYTHON) scripts/check_floorplan --start tests/cases/floorplan/planned_bad.def \
+	    --placed tests/cases/floorplan/planned_bad.def --settings flow/settings.tcl \
+	    --settings tests/cases/floorplan/planned.tcl $(PLANNED_CASE_LEFS) --report $(CASES_DIR)/floorplan_planned_bad.rpt; \
+	    test $$? -eq 1 && grep -q '^FAIL macros' $(CASES_DIR)/floorplan_planned_bad.rpt \
+	    && grep -q 'u_pipe_2.u_sram.u_macro_lo: orientation N' $(CASES_DIR)/floorplan_planned_bad.rpt \
+	    && grep -q 'u_pipe_5.u_sram.u_macro_hi: at ' $(CASES_DIR)/floorplan_planned_bad.rpt \
+	    && grep -q 'neither stacked' $(CASES_DIR)/floorplan_planned_bad.rpt \
+	    && grep -q 'u_pipe_7.u_sram.u_macro_lo: no placement blockage' $(CASES_DIR)/floorplan_planned_bad.rpt
 	$(PYTHON) scripts/check_spares.py --def tests/cases/spares/good.def $(SPARE_CASE_ARGS) \
 	    --report $(CASES_DIR)/spares_good.rpt > /dev/null
 	for case in untied_input:tied flop_out_of_chain:chains missing_island:islands beyond_reach:reach wrong_clock:flops \

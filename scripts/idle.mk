@@ -10,8 +10,11 @@ IDLE_TIME_LIMIT = 1200
 IDLE_CONSTRAINTS ?= $(FUNC_SDC)
 IDLE_VCD = $(CHECKS_DIR)/idle.vcd
 
+# a part may add options of the script, such as its count of SRAMs
+IDLE_OPTIONS ?=
 IDLE_ARGS = --scope $(IDLE_SCOPE) --window-ns $(IDLE_WINDOW_NS) --clock-port clk --clock-port hclk \
-    --macro-clock-pin rclk --macro-clock-pin wclk --limit-mw $(IDLE_LIMIT_MW) --sram-assumed-mw $(IDLE_SRAM_ASSUMED_MW)
+    --macro-clock-pin rclk --macro-clock-pin wclk --limit-mw $(IDLE_LIMIT_MW) --sram-assumed-mw $(IDLE_SRAM_ASSUMED_MW) \
+    $(IDLE_OPTIONS)
 IDLE_INPUTS = $(FINAL_NETLIST) $(PNR_DIR)/final.spef $(FINAL_DEF) $(IDLE_CONSTRAINTS) \
     $(filter-out $(IDLE_CONSTRAINTS),$(SDC_INPUTS)) $(SRAM_MODEL) scripts/sim_cells.py \
     scripts/idle_tb.sv scripts/idle_power.tcl scripts/idle_power.py
@@ -49,5 +52,10 @@ idle-power-cases:
 	    test $$? -eq 2 && grep -q 'clock port clk never toggles' $(CHECKS_DIR)/cases/idle_no_toggles.txt \
 	    && grep -q '^IDLE ERROR' $(CHECKS_DIR)/cases/idle_no_toggles.txt
 	cat $(CHECKS_DIR)/cases/idle_no_toggles.txt
+	$(PYTHON) scripts/idle_power.py --report tests/cases/idle_power/idle_power.rpt \
+	    --pins tests/cases/idle_power/idle_pins.txt --vcd tests/cases/idle_power/no_toggles.vcd $(IDLE_ARGS) \
+	    --sram-count 16 > $(CHECKS_DIR)/cases/idle_sram_count.txt; \
+	    test $$? -eq 2 && grep -q 'the power report holds 1 SRAMs, where the design has 16' \
+	    $(CHECKS_DIR)/cases/idle_sram_count.txt && grep -q '^IDLE ERROR' $(CHECKS_DIR)/cases/idle_sram_count.txt
 
 .PHONY: idle-power idle-power-cases

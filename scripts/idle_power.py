@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--macro-clock-pin", action="append", default=[], help="clock pin name of the macros")
     parser.add_argument("--limit-mw", type=float, required=True)
     parser.add_argument("--sram-assumed-mw", type=float, required=True, help="power per SRAM assumed for IR drop")
+    parser.add_argument("--sram-count", type=int, help="SRAMs that the design has, where the report must hold all")
     args = parser.parse_args()
 
     try:
@@ -189,6 +190,8 @@ def main():
     total_pins = report["annotated_pins"] + report["unannotated_pins"]
     if report["unannotated_pins"]:
         errors.append(f"{report['unannotated_pins']} of {total_pins} pins have no activity from the simulation")
+    if args.sram_count is not None and len(report["macros"]) != args.sram_count:
+        errors.append(f"the power report holds {len(report['macros'])} SRAMs, where the design has {args.sram_count}")
     if unknown:
         errors.append(f"{len(unknown)} pins hold an unknown level in the window, first {sorted(unknown)[0]}")
 

@@ -67,6 +67,10 @@ UNIT_RULES = [
     (r"^(FILLER|TAP|PHY_EDGE|DECAP)", "other", "fill, taps and end caps"),
 ]
 UNIT_RULES = [(re.compile(pattern), unit, note) for pattern, unit, note in UNIT_RULES]
+# a wrapper of two files, by word-address bit 6, in place of the first rule
+HALF = re.compile(r"\.u_sram\.u_macro_(lo|hi)$")
+HALF_RULE = (re.compile(r"^u_pipe_(\d)\.u_sram\.u_macro_(lo|hi)$"), "update pipeline {0}",
+             "SRAM halves of the pipeline (words 0 to 63 and 64 to 127)")
 FLATTENED_SOURCE = ("no hierarchy (synthesis _N_, repair rebuffer, remap, fanout, load_slew): the unit owning most "
                   "of the named cells and ports that its output cone reaches first, else the majority unit of its "
                   "drivers, a tie to the earlier row, else top-level glue")
@@ -214,6 +218,24 @@ def read_clock_energy(path, pins):
             edges.append(numbers.pop() * 1e-12)
         energy[pin] = tuple(edges)
     return energy
+
+
+def liberty_cell(path):
+    with open_text(path) as handle:
+        cells = re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", handle.read(), re.M)
+    if len(cells) != 1:
+        raise InputError(f"{path}: {len(cells)} cells, where the SRAM's Liberty has one")
+    return cells[0]
+
+
+def sram_label(name):
+    """u_pipe_N, with the half where the wrapper holds two files."""
+    half = HALF.search(name)
+    return name.split(".")[0] + (f" {half[1]}" if half else "")
+
+
+def sram_order(name):
+    return re.sub(HALF, "", name), name.endswith("_hi")
 
 
 def read_assumed(path, cell):
@@ -640,7 +662,7 @@ def gating_tables(args, instances, classes, units, gate_of, activity, figures):
 
 
 def sram_table(args, instances, layout, activity, energy, figures):
-    srams = sorted(name for name, (cell, _) in instances.items() if cell == SRAM)
+    srams = sorted((name for name, (cell, _) in instances.items() if cell == SRAM), key=sram_order)
     netlist_pins = read_netlist_pins(args.netlist, SRAM, [pin for pair in SRAM_PORTS for pin in pair])
     clock = activity.get(args.clock[0], (0.0, 0.0))[0]
     if clock == 0:
@@ -651,9 +673,11 @@ def sram_table(args, instances, layout, activity, energy, figures):
     cycles = clock / 2 / slowest
     rows = []
     total = [0.0, 0.0]
+    halves = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
     for name in srams:
-        row = [name.split(".")[0]]
+        row = [sram_label(name)]
         now = gated = 0.0
+        duties = []
         for enable, pin in SRAM_PORTS:
             net = layout.net(name, enable)
             listed = netlist_pins.get(name, {}).get(enable)
@@ -667,6 +691,7 @@ def sram_table(args, instances, layout, activity, energy, figures):
                 if key not in activity:
                     raise InputError(f"{args.activity}: no activity for {key}")
             duty = activity[source][1]
+            duties.append(duty)
             if abs(duty - activity[f"{name}.{enable}"][1]) > 1e-6:
                 raise ValueError(f"{name}.{enable}: duty {activity[f'{name}.{enable}'][1]} differs from that of "
                                  f"its driver {source} ({duty})")
@@ -677,13 +702,17 @@ def sram_table(args, instances, layout, activity, energy, figures):
             row += [f"``{unescape(net)}``", f"{duty:.2%}", f"{(1 - duty) * cycles:.0f}", f"{toggles / 1e9:.5f}"]
         add(total, [now, gated])
         rows.append(row + [mw(now), mw(instances[name][1][0]), mw(gated), mw(now - gated)])
+        half = HALF.search(name)
+        if half:
+            add(halves[half[1]], [1] + duties + [now, instances[name][1][0], instances[name][1][2]])
     rows.append(["**total**"] + [""] * 8 + [mw(total[0]), mw(power_of(instances, srams, 0)), mw(total[1]),
                                             mw(total[0] - total[1])])
     energy_note = ", ".join(f"{pin} {rise * 1e12:.3f} pJ rising and {fall * 1e12:.3f} pJ falling"
                             for pin, (rise, fall) in energy.items())
     figures.append(("SRAM clock pins now, gated, saving (mW)",
                     f"{mw(total[0])}, {mw(total[1])}, {mw(total[0] - total[1])}"))
-    return list_table(
+    text = half_table(args, halves, figures) if halves else ""
+    return text + list_table(
         f"{args.title}, SRAM port duty on the workload",
         ["SRAM", "ren_in net", "Read enabled", "Read idle cycles", "rclk (G toggles/s)", "wen_in net",
          "Write enabled", "Write idle cycles", "wclk (G toggles/s)", "Clock pins now (mW)",
@@ -694,6 +723,25 @@ def sram_table(args, instances, layout, activity, energy, figures):
         f"times the toggle rate. Gated assumes each pin gated by its own port's enable, so it toggles only in "
         f"enabled cycles. Idle cycles take the window as {cycles:.0f} cycles of {args.clock[0]}, the slowest "
         f"nonzero toggle rate ({slowest:.0f} per second) being one toggle.")
+
+
+def half_table(args, halves, figures):
+    rows = []
+    for half, words in (("lo", "0 to 63"), ("hi", "64 to 127")):
+        if half not in halves:
+            raise InputError(f"no SRAM holds the {half} half, where others are split")
+        files, read, write, now, internal, leakage = halves[half]
+        rows.append([f"{half} (words {words})", files, f"{read / files:.2%}", f"{write / files:.2%}", mw(now),
+                     mw(internal), mw(leakage)])
+        figures.append((f"SRAM {half} halves: mean read and write duty, clock pins (mW)",
+                        f"{read / files:.2%}, {write / files:.2%}, {mw(now)}"))
+    return list_table(
+        f"{args.title}, SRAM port duty by half",
+        ["Half", "Files", "Mean read enabled", "Mean write enabled", "Clock pins (mW)", "Internal in report (mW)",
+         "Leakage in report (mW)"], rows,
+        "Each wrapper holds two files, selected by word-address bit 6. Duty is the mean over the half's files "
+        "of the share of the window with the port enabled, and the clock pins' power is the Liberty figure "
+        "times the pins' toggle rate, as in the table below.")
 
 
 def lever_figures(args, instances, classes, units, clock_cells, log, figures):
@@ -743,7 +791,11 @@ def lever_figures(args, instances, classes, units, clock_cells, log, figures):
 
 
 def run(args):
+    global SRAM
+    SRAM = liberty_cell(args.sram_lib)
     instances = read_instances(args.instances)
+    if any(HALF.search(name) for name in instances):
+        UNIT_RULES[0] = HALF_RULE
     log = read_power_log(args.power_log)
     activity = read_activity(args.activity)
     layout = Layout(args.def_file, args.lef)

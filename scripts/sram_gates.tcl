@@ -21,8 +21,18 @@ proc worst_slack {args} {
     return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
+proc optional {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
 set corner [setting GATES_CORNER]
 set report [setting GATES_REPORT]
+# a part whose wrappers hold several macros names them by pattern, and may give the gated pins'
+# count and where its parasitics come from
+set macro_pattern [optional GATES_MACROS *u_macro]
+set expected [optional GATES_EXPECTED ""]
+set source [optional GATES_SPEF_SOURCE ""]
 
 # layout, libraries, constraints and parasitics
 foreach lef [setting GATES_LEFS] { need_file $lef; read_lef $lef }
@@ -54,10 +64,13 @@ set mean [expr {$sum / $count}]
 
 set out [open $report w]
 puts $out [format "corner %s, register mean at clk %.1f ps over %d clock pins" $corner $mean $count]
+if {$source ne ""} {
+    puts $out "parasitics: $source ([setting GATES_SPEF])"
+}
 puts $out [format "%-28s %-5s %-18s %8s %8s %8s %8s %8s %8s %8s" \
     pin gate cell "gate in" "pin" offset slew "en setup" "en hold" "launch"]
 set gates 0
-foreach macro [get_cells -hierarchical *u_macro] {
+foreach macro [get_cells -hierarchical $macro_pattern] {
     set name [get_full_name $macro]
     foreach clock_pin {rclk wclk} {
         set pin [get_pins $name/$clock_pin]
@@ -86,4 +99,13 @@ foreach macro [get_cells -hierarchical *u_macro] {
     }
 }
 puts $out "$gates SRAM clock gates"
+if {$expected ne ""} {
+    if {$gates != $expected} {
+        puts $out "GATES FAIL: $gates gated SRAM clock pins, where the design has $expected"
+        close $out
+        puts "sram_gates: $gates gated SRAM clock pins, where the design has $expected"
+        exit 1
+    }
+    puts $out "GATES PASS: $gates of $expected SRAM clock pins gated"
+}
 close $out

@@ -11,13 +11,16 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
-from check_spares import (BUFFER, CLOCK_GATE, INVERTER, InputError, Netlist, box, centre,  # noqa: E402
-                          read_def, read_lef)
+from check_spares import (BUFFER, CLOCK_GATE, INVERTER, REGISTER, Design, InputError, Netlist, box,  # noqa: E402
+                          centre, read_def, read_lef)
+from scan_shift import read_netlist  # noqa: E402
 
 SITE_WIDTH, ROW_HEIGHT = 0.054, 0.27
 PADDING = 2 * SITE_WIDTH * ROW_HEIGHT
 SRAM = "fakeregfile_128x64"
 SRAM_COLUMNS = 4
+# SRAMs this far apart or less, one on another, stand as one stack (um)
+STACK_GAP = 0.5
 EXCLUDED = re.compile(r"^(FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$|_port_buffer")
@@ -41,6 +44,34 @@ def load_pin_dense():
     return module.pin_dense
 
 
+def read_rows(path, units):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                break
+            match = re.match(r"ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", line)
+            if match:
+                x, y, count, step = (int(value) for value in match.groups())
+                rows.append((x / units, y / units, (x + count * step) / units))
+    return rows
+
+
+def read_pin_points(path, units):
+    """Placed point of each port's pin."""
+    points = {}
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        raise InputError(f"{path}: no PINS section")
+    for item in re.split(r"^\s*-\s", section[1], flags=re.M)[1:]:
+        placed = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        if placed:
+            points[item.split()[0].replace("\\", "")] = (int(placed[1]) / units, int(placed[2]) / units)
+    return points
+
+
 def core_box(path, units):
     rows = []
     with open(path) as handle:
@@ -55,6 +86,31 @@ def core_box(path, units):
         raise InputError(f"{path}: no ROW statements before COMPONENTS")
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
             max(r[1] for r in rows) + ROW_HEIGHT)
+
+
+def netlist_design(path, top):
+    """A flat Verilog netlist as a design without places, for the unit table alone."""
+    ports, instances, aliases = read_netlist(path, top)
+    if aliases:
+        raise InputError(f"{path}: {len(aliases)} assign statements, which this script does not follow")
+    design = Design(path)
+    design.units = 1000
+    for name, (direction, width) in ports.items():
+        bits = [name] if width is None else [f"{name}[{index}]" for index in range(min(width), max(width) + 1)]
+        for bit in bits:
+            design.ports[bit] = (bit, direction.upper())
+            design.port_nets[bit].append(bit)
+            design.nets.setdefault(bit, []).append(("PIN", bit))
+    for name, master, pins in instances:
+        design.components[name] = (master, "UNPLACED", None, None)
+        for pin, net in pins.items():
+            if net is None or net.startswith("const:"):
+                continue
+            design.pins[name][pin] = net
+            design.nets.setdefault(net, []).append((name, pin))
+    if not design.components:
+        raise InputError(f"{path}: no instances in {top}")
+    return design
 
 
 def unit_of_name(name):
@@ -169,8 +225,46 @@ def by_unit(design, masters, netlist):
     return rows
 
 
+def stacks(placed):
+    """SRAMs that stand one on another in a column, abutted or nearly, as one box."""
+    merged = []
+    for item in sorted(placed, key=lambda item: (item[0][0], item[0][1])):
+        if merged:
+            (x1, y1, x2, y2), orient = merged[-1]
+            box_, own = item
+            if abs(box_[0] - x1) < 1e-6 and abs(box_[2] - x2) < 1e-6 and own == orient and \
+                    0 <= box_[1] - y2 <= STACK_GAP:
+                merged[-1] = ((x1, y1, x2, box_[3]), orient)
+                continue
+        merged.append(item)
+    return merged
+
+
+def column_regions(design, columns, core):
+    """Full-height columns of stacked SRAMs: bands above and below, bank channels where pins face, and
+    the central channel between the pairs."""
+    row = sorted(columns, key=lambda item: item[0][0])
+    if any(abs(item[0][1] - row[0][0][1]) > 1e-6 or abs(item[0][3] - row[0][0][3]) > 1e-6 for item in row):
+        raise InputError(f"{design.path}: the {len(row)} columns of {SRAM} do not span the same rows")
+    west, south, east, north = core
+    bottom, top = row[0][0][1], row[0][0][3]
+    found = [("south band", west, south, east, bottom), ("west strip", west, bottom, row[0][0][0], top)]
+    channels = 0
+    for index in range(1, len(row)):
+        facing = row[index - 1][1] in ("FN", "MY") and row[index][1] in ("N", "R0")
+        if facing:
+            channels += 1
+        label = f"bank channel {channels}" if facing else "central channel"
+        found.append((label, row[index - 1][0][2], bottom, row[index][0][0], top))
+    found += [("east strip", row[-1][0][2], bottom, east, top), ("north band", west, top, east, north)]
+    return found
+
+
 def regions(design, masters, core):
     placed = [(box(c, masters, design.units), c[3]) for c in design.components.values() if c[0] == SRAM and c[2]]
+    columns = stacks(placed)
+    if len(columns) == SRAM_COLUMNS and len(placed) > SRAM_COLUMNS:
+        return column_regions(design, columns, core), [item[0] for item in placed]
     srams = sorted(placed, key=lambda item: (item[0][1], item[0][0]))
     if len(srams) != 2 * SRAM_COLUMNS or max(b[3] for b, _ in srams[:SRAM_COLUMNS]) > srams[SRAM_COLUMNS][0][1]:
         raise InputError(f"{design.path}: {len(srams)} placed {SRAM}, not in two rows of {SRAM_COLUMNS}")
@@ -201,11 +295,52 @@ def list_table(title, header, rows, note):
     return "\n".join(lines + ["", note, ""])
 
 
+def row_area(rows, x1, y1, x2, y2):
+    return sum(max(0.0, min(x2, right) - max(x1, left)) * max(0.0, min(y2, y + ROW_HEIGHT) - max(y1, y))
+               for left, y, right in rows)
+
+
+def output_registers(design, masters, netlist, pattern, found):
+    """The register behind each output port that the pattern names, through buffers and inverters, and its
+    distance to the pin."""
+    points = read_pin_points(design.path, design.units)
+    found_in = collections.Counter()
+    distances, logic = [], []
+    for port, (net, direction) in sorted(design.ports.items()):
+        if direction != "OUTPUT" or not re.match(pattern, port):
+            continue
+        driver = None
+        for _ in range(16):
+            driver = netlist.drivers.get(net)
+            if driver is None or not (BUFFER.match(netlist.kind(driver[0])) or INVERTER.match(netlist.kind(driver[0]))):
+                break
+            net = netlist.net(driver[0], "A")
+        if driver is None or not REGISTER.match(netlist.kind(driver[0])):
+            logic.append(port)
+            continue
+        if port not in points:
+            raise InputError(f"{design.path}: the port {port} has no placed pin")
+        x, y = centre(design.components[driver[0]], masters, design.units)
+        distances.append((abs(x - points[port][0]) + abs(y - points[port][1]), port, driver[0]))
+        found_in[next((item[0] for item in found if item[1] <= x < item[3] and item[2] <= y < item[4]), "none")] += 1
+    if not distances:
+        raise InputError(f"no output port matching {pattern} is driven by a register")
+    distances.sort()
+    far, port, register = distances[-1]
+    mean = sum(item[0] for item in distances) / len(distances)
+    where = ", ".join(f"{region} {count}" for region, count in found_in.most_common())
+    return (f"Output registers of the ports matching ``{pattern}``: {len(distances)} ports driven by a register "
+            f"through buffers and inverters at most, {len(logic)} by logic. Distance from the register's centre to its pin, "
+            f"Manhattan: mean {mean:.1f} um, farthest {far:.1f} um ({register} to {port}). Registers by region: "
+            f"{where}.\n")
+
+
 def run(args):
+    global SRAM
+    SRAM = args.sram_cell
     masters = read_lef(args.lef)
-    design = read_def(args.def_file)
+    design = netlist_design(args.netlist, args.top) if args.netlist else read_def(args.def_file)
     netlist = Netlist(design, masters)
-    core = core_box(args.def_file, design.units)
     rows = by_unit(design, masters, netlist)
     pin_dense = load_pin_dense()
     sizes = {}
@@ -227,8 +362,11 @@ def run(args):
                       "their output cone reaches first, else to the majority unit of their drivers, a tie to the "
                       "earlier row. Padding is one site each side of the masters that pin_dense() of "
                       "scripts/check_floorplan selects.")
+    if args.netlist:
+        return text, 0
 
     # by region
+    core = core_box(args.def_file, design.units)
     found, sram_boxes = regions(design, masters, core)
     sums = {item[0]: [0, 0.0, 0.0] for item in found}
     for name in rows:
@@ -244,28 +382,63 @@ def run(args):
         area, padding = sizes[component[0]]
         sums[region] = [sums[region][0] + 1, sums[region][1] + area, sums[region][2] + padding]
     table = []
+    placeable = read_rows(args.def_file, design.units) if args.rows else []
+    densities = []
     for region, x1, y1, x2, y2 in found:
         size = (x2 - x1) * (y2 - y1)
         count, area, padding = sums[region]
         table.append([region, f"{x1:.3f} to {x2:.3f}", f"{y1:.3f} to {y2:.3f}", f"{size:.1f}", count,
                       f"{area:.1f}", f"{padding:.1f}", f"{(area + padding) / size:.1%}" if size > 0 else "-"])
-    return text + "\n" + list_table(
-        f"{args.title}, standard-cell area by floorplan region",
-        ["Region", "x (um)", "y (um)", "Area (um2)", "Cells", "Cell area (um2)", "Padding (um2)", "Density"], table,
-        "Extents run between core and SRAM edges without the halos, and a cell counts in the region that holds "
-        "its centre. Density is cell area and padding over region area.")
+        if args.rows:
+            on_rows = row_area(placeable, x1, y1, x2, y2)
+            table[-1] += [f"{on_rows:.1f}", f"{(area + padding) / on_rows:.1%}" if on_rows > 0 else "-"]
+            if on_rows > 0:
+                densities.append(((area + padding) / on_rows, region))
+            elif count:
+                densities.append((float("inf"), region))
+    header = ["Region", "x (um)", "y (um)", "Area (um2)", "Cells", "Cell area (um2)", "Padding (um2)", "Density"]
+    note = ("Extents run between core and SRAM edges without the halos, and a cell counts in the region that holds "
+            "its centre. Density is cell area and padding over region area.")
+    if args.rows:
+        header += ["Row area (um2)", "Density on rows"]
+        note += " Density on rows takes the area of the rows inside the region instead, which the keep-outs cut."
+    text += "\n" + list_table(f"{args.title}, standard-cell area by floorplan region", header, table, note)
+
+    failed = 0
+    if args.max_density is not None:
+        high, where = max(densities)
+        low = min(value for value, _ in densities)
+        over = [f"{region} {value:.1%}" for value, region in sorted(densities, reverse=True) if value > args.max_density]
+        text += (f"\nDensity on rows: {low:.1%} to {high:.1%} over {len(densities)} regions with rows or cells, "
+                 f"highest in the {where}; at most {args.max_density:.0%}: "
+                 f"{'PLAN FAIL (' + ', '.join(over) + ')' if over else 'PLAN PASS'}\n")
+        failed = 1 if over else 0
+    if args.output_ports:
+        text += "\n" + output_registers(design, masters, netlist, args.output_ports, found)
+    return text, failed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--def", dest="def_file", help="placed or routed DEF")
+    source.add_argument("--netlist", help="flat Verilog netlist, for the table by unit alone")
+    parser.add_argument("--top", default="henan_hist", help="top module of the netlist")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and SRAM LEF (repeat)")
+    parser.add_argument("--sram-cell", default=SRAM, help="the SRAMs' master")
+    parser.add_argument("--rows", action="store_true", help="density on the rows of each region as well")
+    parser.add_argument("--max-density", type=float, help="bound on the density on rows of every region")
+    parser.add_argument("--output-ports", help="pattern of the output ports whose registers are measured to the pins")
     parser.add_argument("--output", help="reStructuredText file to write")
-    parser.add_argument("--title", help="caption of the tables (default: the DEF's file name)")
+    parser.add_argument("--title", help="caption of the tables (default: the input's file name)")
     args = parser.parse_args()
-    args.title = args.title or os.path.basename(args.def_file)
+    if args.max_density is not None and not args.rows:
+        parser.error("--max-density needs --rows")
+    if args.netlist and (args.rows or args.output_ports):
+        parser.error("a netlist has no regions")
+    args.title = args.title or os.path.basename(args.def_file or args.netlist)
     try:
-        text = run(args)
+        text, failed = run(args)
     except (InputError, OSError, ValueError, IndexError, KeyError) as error:
         kind = "" if isinstance(error, InputError) else f"{type(error).__name__}: "
         sys.stderr.write(f"unit_areas: {kind}{' '.join(str(error).split())}\n")
@@ -274,7 +447,7 @@ def main():
     if args.output:
         with open(args.output, "w") as handle:
             handle.write(text)
-    return 0
+    return failed
 
 
 if __name__ == "__main__":
