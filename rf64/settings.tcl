@@ -30,6 +30,9 @@ set min_strip_width 3.5
 # every file is loaded at a 128-word SRAM's current, and VSS bound on the first layout, so the files
 # get M5 straps of both nets
 set sram_m5_nets {VDD VSS}
+# Their vias to M9 stand 0.75 um apart. At 0.5 um the M6 landings left too few tracks for the nets
+# that cross the columns, and at 2 um the drop on VDD rose to 4%.
+set sram_m5_via_pitch 0.75
 
 # placement
 set place_density 0.66

@@ -58,6 +58,66 @@ Sign-off's worst setup path runs from ``u_pipe_5.u_sram.u_macro_hi/rdata_out[3]`
 ``u_pipe_5.write_count[30]``, a read path through the new multiplexer, with +78.9 ps against the
 plan's estimate of about +61 ps.
 
+Runs 3 to 5 (trials on commit 4264981, the via pitch of the files' M5 straps)
+------------------------------------------------------------------------------
+
+The five overflowed gcells of run 2 lie at x 26.79 to 27.36 um and 29.64 to 30.21 um, over the
+VSS and VDD straps of column B, with a capacity of 3 to 5 M6 tracks against about 8 elsewhere. The
+nets through them cross the column between its two sides: the read-address and write-address
+nets of ``u_pipe_1``'s files, driven from the central channel, and ``u_merge.s2_index`` bits whose
+registers the placer put in bank channel 1 and whose loads it put in the central channel. The M6
+capacity there is taken by the landings of the vias from the M5 straps to M9, one every 0.5 um
+along each strap. Each trial changed only ``sram_m5_via_pitch`` in the part's settings, so
+placement, tree and HPWL (150,024 um) were those of run 2. Sign-off's IR check ran alone on each
+routed layout (``--only ir``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - via pitch
+     - overflow at global route
+     - setup at SS (router)
+     - hold at FF (router)
+     - IR drop VDD / VSS (sign-off)
+     - verdict
+   * - 2
+     - 0.5 um
+     - 5 tracks
+     - +70.9 ps
+     - +10.0 ps
+     - 1.26% / 1.07%
+     - overflow
+   * - 3
+     - 2 um
+     - 0
+     - +84.8 ps
+     - +10.1 ps
+     - 4.01% / 2.46%
+     - IR FAIL (28 mV at ``u_pipe_1.u_sram.u_macro_hi``)
+   * - 4
+     - 0.512 um (eight M6 tracks)
+     - 22 tracks
+     - +84.6 ps
+     - not read
+     - 1.27% / 1.08%
+     - overflow
+   * - 5
+     - 0.75 um
+     - 0
+     - +82.5 ps
+     - +10.1 ps
+     - 1.68% / 1.28%
+     - chosen
+
+Run 3 showed the cause: with a quarter of the landings the overflow was gone, but the vias carry
+most of each file's current and the drop on VDD tripled. Taking runs 2 and 3 as a fixed drop plus
+one that scales with the via pitch gives 0.35% + 0.91% x (pitch / 0.5 um) on VDD, so 0.75 um was
+expected at 1.72% and 1 um at 2.2%. Run 4 tried to keep every landing on one M6 track with a pitch
+of eight tracks; the landings' start is not on the track grid, so more of them straddled two
+tracks and the overflow grew. Run 5 met both: no overflow at global route, with 1.68% on VDD, 0.32
+points under the 2% limit. The part's settings take 0.75 um from commit after this record.
+
 Not met or not checked
 ----------------------
 
