@@ -711,7 +711,7 @@ def sram_table(args, instances, layout, activity, energy, figures):
                             for pin, (rise, fall) in energy.items())
     figures.append(("SRAM clock pins now, gated, saving (mW)",
                     f"{mw(total[0])}, {mw(total[1])}, {mw(total[0] - total[1])}"))
-    text = half_table(args, halves, figures) if halves else ""
+    text = half_table(args, halves, figures) + "\n" if halves else ""
     return text + list_table(
         f"{args.title}, SRAM port duty on the workload",
         ["SRAM", "ren_in net", "Read enabled", "Read idle cycles", "rclk (G toggles/s)", "wen_in net",
