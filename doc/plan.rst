@@ -1931,8 +1931,12 @@ leaves a central channel for intake, merge and allocator.
 
 The start utilization is 64.89% (run rf64-layout). The two-row arrangement with half-height
 stacks at the grade's columns was tried at placement and rejected (run rf64-plan): it cannot keep
-release 1.4's M9 straps without a cut, and it placed with 5.9% more wire. The density by region
-at placement, which should be near 65% and at most 70% in every region, is not yet measured.
+release 1.4's M9 straps without a cut, and it placed with 5.9% more wire. At placement the
+regions' density on their rows is 64.9% and 64.3% in the bank channels, 64.1% in the central
+channel, 53.5% in the south band and 51.2% in the north band, all under the 70% bound. The
+readout's 257 output registers stand 33.4 um from their east pins on average (run rf64-plan).
+The two-row trial's density was not measured, since the region script reads only column
+floorplans.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1950,6 +1954,9 @@ and each replica's whole access rate falls on its low half (review finding Q-1).
 drop is near 1.85% against 2%. On the first layout VSS gave 2.25%, because the files' supply pins
 reached the grid only through the grade's M5 VDD straps, so each file column gets M5 straps of
 both nets under the M9 straps (``sram_m5_nets``), which gave 1.26% on VDD and 1.07% on VSS.
+The straps' vias to M9 stand 0.75 um apart, not 0.5 um as in the grade, because their M6 landings
+left too few tracks for the nets that cross the columns. The drop is then 1.68% on VDD and 1.28%
+on VSS (run rf64-layout).
 
 Timing, clocks and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,8 +36,108 @@ added strap, which a drop-in for the slot does not allow, and it places with 5.9
 4.4 ps less slack, since the middle band, where the grade placed intake, merge, allocator and much
 of the readout, shrinks from about 33 um to 12.6 um. The four full-height columns are chosen.
 
-Not yet measured: the cell area by unit from release 1.4's and 1.6's layouts and the copy's
-netlist, and the density by region at placement of both trials, which the plan asks to be near
-65% and at most 70% in every region. Until they are, the region widths of ``rf64/settings.tcl``
-(bank channels of 12.216 um, central channel of 20.36 um) rest on the placement's figures above
-and the routed result of run rf64-layout, not on a region table.
+Cell area by unit and density by region
+---------------------------------------
+
+``make rf64-plan-areas`` (``scripts/unit_areas.py``) sorts the standard cells by unit in release
+1.4's and release 1.6's routed layouts, the copy's synthesized netlist and the part's placed
+layout, and measures the chosen floorplan's regions at placement. It ran on the build of commit
+f072fb1, whose placement is that of runs 2 and 5 of run rf64-layout (the later runs changed only
+vias above the files). Areas are in um2, without padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.4, routed
+     - release 1.6, routed
+     - release 1.7, synthesized
+     - release 1.7, placed
+   * - intake
+     - 84.0
+     - 83.9
+     - 66.1
+     - 83.4
+   * - merge
+     - 562.0
+     - 559.2
+     - 489.6
+     - 560.8
+   * - allocator
+     - 919.3
+     - 915.0
+     - 766.0
+     - 919.5
+   * - update pipelines (eight, with the wrappers)
+     - 767.5
+     - 759.1
+     - 730.2
+     - 841.7
+   * - readout
+     - 1,126.5
+     - 1,121.5
+     - 953.5
+     - 1,136.4
+   * - register slave and crossings
+     - 123.8
+     - 124.8
+     - 109.7
+     - 124.8
+   * - ports, tree, hold buffers, spares, taps
+     - 574.6
+     - 562.5
+     - 25.5
+     - 274.2
+   * - total
+     - 4,157.7
+     - 4,126.0
+     - 3,140.5
+     - 3,940.7
+
+The pipelines grow by 83 um2 at placement against release 1.6's routed figure, the 16 new
+gates, 8 select registers and read multiplexers of the wrappers with their buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (between keep-outs)
+     - cells
+     - cell area (um2)
+     - density on rows, placed
+     - density on rows, routed
+   * - south band
+     - 2,696
+     - 457.9
+     - 53.5%
+     - 60.6%
+   * - bank channel 1 (pipelines 0, 1, 4, 5)
+     - 6,408
+     - 842.4
+     - 64.9%
+     - 70.9%
+   * - central channel
+     - 8,187
+     - 1,382.2
+     - 64.1%
+     - 68.6%
+   * - bank channel 2 (pipelines 2, 3, 6, 7)
+     - 6,222
+     - 835.9
+     - 64.3%
+     - 67.6%
+   * - north band
+     - 2,183
+     - 422.4
+     - 51.2%
+     - 56.5%
+
+Every region is at or under 65% at placement and none above 70%, as the plan asks
+(``PLAN PASS``; a copy with half the central channel's rows taken out gives ``PLAN FAIL`` at
+128%, ``make rf64-plan-areas-case``). The routed column, from run 2's layout, adds the tree, hold
+buffers and repair: bank channel 1 then stands at 70.9%. The readout's 257 output registers that
+drive ``m_axis_`` ports stand 33.4 um from their pins on average, at most 118.1 um
+(``u_readout.tlast`` to ``m_axis_tlast``), 82 of them in bank channel 2, 76 in the south band, 62
+in the central channel and 37 in the north band; the port registers' timing is sign-off's.
+
+Not measured: the two-row trial's density by region, since the region script derives regions only
+from column floorplans; it was rejected on its straps and wire length above.
