@@ -800,15 +800,18 @@ modes, reset sequence and software interface are release 1.4's, and its outline 
 tracks are release 1.4's. Sign-off holds the ports, pins, pin order and outline to release 1.4's
 routed layout. Cells, files and wires are placed and routed anew.
 
-At work, sign-off's workload figure is 107.71 mW at TT (development build, layout of commit
-71fbb0c), against its bar of 108.41 mW. It includes the 3.333 mW that the IR analysis assumes for
-each of the sixteen files (53.33 mW), so the cells' and files' own power is 54.38 mW, against
-release 1.6's 51.8 mW and its bar of 55.09 mW. The core's power budget should say which of the two
+At work, sign-off's workload figure is 107.73 mW at TT (development build of commit 8444c13),
+against its bar of 108.41 mW. It includes the 3.333 mW that the IR analysis assumes for each of
+the sixteen files (53.33 mW), so the cells' and files' own power is 54.40 mW, against release
+1.6's 51.8 mW and its bar of 55.09 mW. The core's power budget should say which of the two
 figures it takes, since the assumed file power is not activity of the files' views and is twice
-what two halves sharing one access stream can draw. Idle power is not yet measured on this build.
+what two halves sharing one access stream can draw. At idle, with both clocks running, no
+request and every file's clock gated off, the block draws 4.69 mW by the project's measurement
+(``idle_power.txt`` of the hand-off), of which 2.06 mW is the files' leakage; with 16 x 3.333 mW
+assumed for the files the figure would be 58.02 mW.
 
-The block's own static drop from its M9 pins, with 3.333 mW for each file, is 1.26% on VDD and
-1.07% on VSS, so the core's grid may take 0.74 and 0.93 points of the 2% on the two rails.
+The block's own static drop from its M9 pins, with 3.333 mW for each file, is 1.68% on VDD and
+1.28% on VSS, so the core's grid may take 0.32 and 0.72 points of the 2% on the two rails.
 
 The trees are built anew. The DSP core sees the same two clock ports and must balance its tree to
 the new mean arrivals at the port registers (sign-off's clock check, development build):
@@ -821,16 +824,19 @@ the new mean arrivals at the port registers (sign-off's clock check, development
      - TT
      - FF
    * - ``clk``
-     - 204.1 ps
-     - 152.6 ps
-     - 124.4 ps
+     - 203.4 ps
+     - 152.0 ps
+     - 123.9 ps
    * - ``hclk``
-     - 64.4 ps
-     - 47.2 ps
-     - 37.6 ps
+     - 65.1 ps
+     - 47.8 ps
+     - 38.1 ps
 
-The 508 port registers of ``clk`` lie within 16.8 ps of their mean at SS. The block holds 60
+The 509 port registers of ``clk`` lie within 15.4 ps of their mean at SS. The block holds 60
 islands of spare cells; none is in use. The scan chains are stitched anew, 8 chains of 803 flops
 with one lockup latch, and with ``scan_en`` high all 32 file clock gates are open, so test
 patterns must be generated from release 1.7's netlist. The hand-off folder
-``build/rf64/handoff/`` is not yet built and checked for this release.
+``build/rf64/handoff/`` holds the GDS, routed netlist, SS and FF parasitics, both modes'
+constraints, the abstract, the SS and FF timing models, the rules report, the spare table with
+each spare flop's clock arrival, the idle and workload power reports and the SRAM gates' reports
+at SS, TT and FF, listed with their checksums in its MANIFEST.

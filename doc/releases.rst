@@ -850,23 +850,60 @@ Release 1.7 (in progress)
 
 Release 1.7 is release 1.6's design on sixteen ``fakeregfile_64x64`` files, two for each SRAM,
 as a drop-in for release 1.4's slot in the 1 GHz part (*Henan-HIST plan*, section Release 1.7).
-It is not yet released. The development build of the layout of commit 71fbb0c gave ``SIGNOFF
-PASS`` with ``--record`` (run rf64-layout): setup +78.9 ps at SS, hold +9.6 ps at FF, workload
-power 107.71 mW against 108.41 mW, IR drop 1.26% on VDD and 1.07% on VSS, 19,135 cells
-synthesized, 508 port registers of ``clk`` within 16.8 ps of their mean at SS, DRC, LVS and routing
-clean. Its wrapper faults are in run rf64-faults and its floorplan trials in run rf64-plan.
+It is not yet released: its clean-checkout ``make signoff SIGNOFF_ARGS=--record`` and release runs
+are open. The development build of commit 8444c13 ran ``make rf64-signoff SIGNOFF_ARGS=--record``
+with every project script of the part passing and ``SIGNOFF PASS`` (run rf64-signoff, layout of
+run 5 of run rf64-layout).
 
-Known weaknesses and open items of the development build:
+.. list-table::
+   :header-rows: 1
 
-- global routing left 5 overflowed M6 tracks over a file column, which detailed routing cleared
-  (0 violations); detailed routing was started before the overflow was removed;
-- the floorplan check counts 8 SRAMs and the grade's 52% start target, so it fails on the part,
-  and CI's floorplan and early sign-off steps for the part are out until it serves;
-- the wrapper proof holds ``scan_en`` free but opens the gates in its two relation jobs (a third
-  job proves each gate's enable equal to its file's), and a test enable tied to 0 or a gate enabled
-  by any read passes it; the trace of L-3 and the power figures see those;
-- idle power, skew over the 32 file clock pins, the gates' report on sign-off's parasitics (L-2),
-  the port-register records (L-1), density by region and the hand-off are not yet measured or
-  built;
-- the bench cannot see a select register loaded in every cycle (fault 01 of run rf64-faults); the
+   * - figure
+     - release 1.7 (development build)
+   * - setup at SS, hold at FF (``func``; ``shift``)
+     - +91.6 ps, +9.9 ps; +1,563.4 ps, +9.9 ps
+   * - workload power at TT (sign-off, at most 108.41 mW), instance power
+     - 107.73 mW, 54.40 mW (16 x 3.333 mW assumed for the files)
+   * - idle power at TT (project's measurement, at most 5 mW)
+     - 4.69 mW, of which 2.06 mW file leakage (release 1.4: 46.91 mW, fails)
+   * - SRAM port duty on the workload, low and high halves (read, write)
+     - 44.8%, 47.5% and 45.1%, 47.8%
+   * - IR drop at 3.333 mW per file, VDD and VSS
+     - 1.68%, 1.28%
+   * - cells synthesized, placed; cell area; wire length
+     - 19,135, 25,896; 4,187.2 um2; 189,084 um
+   * - global-route overflow, router violations, DRC, LVS
+     - 0, 0, pass, pass
+   * - core skew at SS and FF; port registers
+     - 50.2 and 25.1 ps; 509 within 15.4 ps of their mean at SS
+   * - SRAM clock gates
+     - 32 ICGx4, one per file clock pin, pins within 29.6 ps of the registers' mean at SS
+   * - density on rows at placement, highest region
+     - 64.9% (bank channel 1)
+
+Its wrapper faults are in run rf64-faults, its floorplan trials, cell area by unit and density by
+region in run rf64-plan, and the before-and-after table against releases 1.4 and 1.6 in run
+rf64-signoff.
+
+Known weaknesses:
+
+- The drop on VDD is 1.68% against 2%, 0.4 points above release 1.4's. The files' M5 straps reach
+  M9 through vias 0.75 um apart, not 0.5 um, because at 0.5 um their M6 landings left too few
+  tracks for the nets that cross the columns and global routing overflowed by 5 tracks; at 2 um
+  the drop was 4.0% (runs 2 to 5 of run rf64-layout). The IR analysis loads every file at a
+  128-word SRAM's 3.333 mW, which the workload's even split between halves does not approach.
+- The placer splits the logic of pipelines 1 and 5 between bank channel 1 and the central
+  channel, so their address nets cross column B. Bank channel 1 stands at 70.8% on its rows after
+  routing, against 64.9% at placement. The two-row trial's density by region was not measured.
+- Core skew at SS is 50.2 ps, against release 1.6's 30.6 ps, and the file clock pins stand up to
+  29.6 ps from the registers' mean at SS; both are within the 80 ps bound.
+- The wrapper proof holds ``scan_en`` free but opens the gates in its two relation jobs (a third
+  job proves each gate's enable equal to its file's), and a test enable tied to 0 or a gate
+  enabled by any read passes it; the trace of L-3 and the power figures see those.
+- The bench cannot see a select register loaded in every cycle (fault 01 of run rf64-faults); the
   side-by-side run does.
+- The port-register lists of releases 1.5, 1.6 and 1.7 differ only in the scan chains' first and
+  last flops, which stitching picks by placement (L-1). The gates' report reads sign-off's own
+  parasitics at each corner (L-2).
+- CI runs release 1.7's flow only through global placement; its routed layout, proofs of the
+  routed netlist, idle measurement and sign-off run in ``make signoff``.

@@ -118,14 +118,39 @@ of eight tracks; the landings' start is not on the track grid, so more of them s
 tracks and the overflow grew. Run 5 met both: no overflow at global route, with 1.68% on VDD, 0.32
 points under the 2% limit. The part's settings take 0.75 um from commit after this record.
 
+Run 5 signed off (commit 8444c13)
+---------------------------------
+
+``make rf64-signoff SIGNOFF_ARGS=--record`` on the build of run 5 (at four jobs, 13.6 minutes)
+ran every project script of the part and the whole sign-off. Global routing ended with no
+overflow; detailed routing with 0 violations.
+
+::
+
+   figures: synth_cells=19135 placed_cells=25896 cell_area_um2=4187.17 utilisation_pct=68.11
+            wire_length_um=189084 vias=256330 power_mw=107.73 ir_drop_pct=1.677
+            setup_slack_func_SS_ns=0.091644 hold_slack_func_FF_ns=0.009945
+            setup_slack_shift_SS_ns=1.563358 hold_slack_shift_FF_ns=0.009945
+   SIGNOFF PASS henan_hist_rf64: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's scripts gave ``FLOORPLAN PASS`` (16 files at their places, 65.80% at the start
+against the plan's 66%), ``SKEW PASS`` at SS and FF (core skew 50.2 and 25.1 ps over 6,349
+registers and 32 file clock pins, 509 port registers within 50 ps), ``GATES PASS`` at SS, TT and
+FF on sign-off's own parasitics, ``IDLE PASS`` at 4.691 mW (release 1.4's layout: ``IDLE FAIL`` at
+46.909 mW), ``SPARES PASS`` (worst reach 12.55 um, no island beyond 15 um of logic), ``RULES
+PASS``, ``ABSTRACT PASS`` against its own footprint and against release 1.4's abstract (615 pins,
+642 shapes, 29 M9 straps), ``MODEL PASS``, the scan shift, both reset simulations, the proofs of the
+synthesized, placed and routed netlists, the RTL proofs with their seven bad copies, the wrapper
+runs and the test-enable trace with their cases. Sign-off's worst setup path at SS, +91.6 ps
+against +78.9 ps on run 2's layout, runs from ``u_pipe_4.u_sram.read_select`` to
+``u_pipe_4.write_count[26]``, through the read multiplexer. The cause of the 12.7 ps gain was not
+traced; the placement is run 2's, and the routing and its repair differ.
+
 Not met or not checked
 ----------------------
 
-- Detailed routing started with 5 overflowed tracks at global route (2 in run 1), against the rule
-  of starting it only with none. The router cleared them (0 violations, sign-off's routing and DRC
-  checks pass), but the overflow over the file columns is not yet removed at its cause, the M6
-  demand over column B where the straps and the bank channel's nets cross.
-- The two-row trial (``rf64/rows.mk``) is recorded in run rf64-plan; its density by region, and
-  this layout's, are not yet measured.
-- The project's own checks on this layout (floorplan check, skew over the 32 SRAM clock pins,
-  gates' report, idle power) are open.
+- Runs 1 and 2 started detailed routing with 2 and 5 overflowed tracks at global route; run 5,
+  the released candidate, started it with none.
+- The two-row trial's density by region was not measured (run rf64-plan).
+- Bank channel 1 stands at 70.8% on its rows after routing (64.9% at placement), the tree, hold
+  buffers and repair having landed there.

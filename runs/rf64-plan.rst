@@ -41,9 +41,9 @@ Cell area by unit and density by region
 
 ``make rf64-plan-areas`` (``scripts/unit_areas.py``) sorts the standard cells by unit in release
 1.4's and release 1.6's routed layouts, the copy's synthesized netlist and the part's placed
-layout, and measures the chosen floorplan's regions at placement. It ran on the build of commit
-f072fb1, whose placement is that of runs 2 and 5 of run rf64-layout (the later runs changed only
-vias above the files). Areas are in um2, without padding.
+layout, and measures the chosen floorplan's regions at placement and after routing. It ran in
+``make rf64-signoff`` on the build of commit 8444c13 (run 5 of run rf64-layout), whose placement is
+run 2's, since runs 3 to 5 changed only vias above the files. Areas are in um2, without padding.
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +109,12 @@ gates, 8 select registers and read multiplexers of the wrappers with their buffe
      - 2,696
      - 457.9
      - 53.5%
-     - 60.6%
+     - 60.5%
    * - bank channel 1 (pipelines 0, 1, 4, 5)
      - 6,408
      - 842.4
      - 64.9%
-     - 70.9%
+     - 70.8%
    * - central channel
      - 8,187
      - 1,382.2
@@ -124,7 +124,7 @@ gates, 8 select registers and read multiplexers of the wrappers with their buffe
      - 6,222
      - 835.9
      - 64.3%
-     - 67.6%
+     - 67.5%
    * - north band
      - 2,183
      - 422.4
@@ -133,8 +133,8 @@ gates, 8 select registers and read multiplexers of the wrappers with their buffe
 
 Every region is at or under 65% at placement and none above 70%, as the plan asks
 (``PLAN PASS``; a copy with half the central channel's rows taken out gives ``PLAN FAIL`` at
-128%, ``make rf64-plan-areas-case``). The routed column, from run 2's layout, adds the tree, hold
-buffers and repair: bank channel 1 then stands at 70.9%. The readout's 257 output registers that
+128%, ``make rf64-plan-areas-case``). The routed column adds the tree, hold buffers and repair,
+which bring bank channel 1 to 70.8%. The readout's 257 output registers that
 drive ``m_axis_`` ports stand 33.4 um from their pins on average, at most 118.1 um
 (``u_readout.tlast`` to ``m_axis_tlast``), 82 of them in bank channel 2, 76 in the south band, 62
 in the central channel and 37 in the north band; the port registers' timing is sign-off's.
