@@ -1025,8 +1025,9 @@ to Q-3 were answered in the plan before any layout. The same severity scale appl
        55.09 mW of instance power with 16 x 3.333 mW assumed (108.41 mW). The grid below M9 is
        strengthened over the files where the first layout needs it.
      - sign-off's IR drop per rail and ``power_mw``; the instance power in the before-and-after
-       table (run rf64-signoff; the first layout gave 2.25% on VSS, and M5 straps of both nets
-       over the files brought it to 1.07%)
+       table (run rf64-signoff; the first layout gave 2.25% on VSS, M5 straps of both nets over
+       the files brought it to 1.07%, and with their vias 0.75 um apart it is 1.28% on VSS and
+       1.68% on VDD)
    * - Q-2
      - With 1 um halos north and south of every file a column of four is 120 um, the strips
        outside the pairs get no rows and placeable area is about 5,790 um2: 71% at the start and
@@ -1038,7 +1039,9 @@ to Q-3 were answered in the plan before any layout. The same severity scale appl
        (2 um) and no strips outside the pairs. Region widths come from the measured unit areas,
        every region near 65% and none above 70% at placement, the output registers in the bands.
      - the floorplan trials at placement with density by region, the two-row arrangement
-       recorded as rejected (run rf64-plan); the floorplan check
+       recorded as rejected (run rf64-plan: every region at or under 64.9%); the floorplan check.
+       The placer put 113 of the 257 output registers in the bands, 82 in bank channel 2 and 62
+       in the central channel, 33.4 um from their pins on average; sign-off's port budgets pass
    * - Q-3
      - A wrapper proof whose relation maps only the words fails from equal arrays with the
        128-word file's read data at 0, the select at 0 and the low half's read data at 1: the

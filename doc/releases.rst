@@ -895,6 +895,9 @@ Known weaknesses:
 - The placer splits the logic of pipelines 1 and 5 between bank channel 1 and the central
   channel, so their address nets cross column B. Bank channel 1 stands at 70.8% on its rows after
   routing, against 64.9% at placement. The two-row trial's density by region was not measured.
+  The readout's output registers are not confined to the bands, as the plan meant: the placer put
+  82 of 257 in bank channel 2 and 62 in the central channel, up to 118.1 um from their pins;
+  sign-off's port budgets pass.
 - Core skew at SS is 50.2 ps, against release 1.6's 30.6 ps, and the file clock pins stand up to
   29.6 ps from the registers' mean at SS; both are within the 80 ps bound.
 - The wrapper proof holds ``scan_en`` free but opens the gates in its two relation jobs (a third
