@@ -1035,13 +1035,14 @@ to Q-3 were answered in the plan before any layout. The same severity scale appl
        merge and allocator that the grade placed, and the readout's output registers have no
        region near the east pins. The two-row fallback's middle band is 13.4 um, not 17 um.
      - high
-     - The files of a column abut, with halos only at the column ends (1 um) and on the pin side
-       (2 um) and no strips outside the pairs. Region widths come from the measured unit areas,
+     - The files of a column stand 0.08 um apart (first 0.032 um, which left wide-M4 spacing
+       markers at the seams, run rf64-layout), with halos only at the column ends (1 um) and on
+       the pin side (2 um) and no strips outside the pairs. Region widths come from the measured unit areas,
        every region near 65% and none above 70% at placement, the output registers in the bands.
      - the floorplan trials at placement with density by region, the two-row arrangement
-       recorded as rejected (run rf64-plan: every region at or under 64.9%); the floorplan check.
-       The placer put 113 of the 257 output registers in the bands, 82 in bank channel 2 and 62
-       in the central channel, 33.4 um from their pins on average; sign-off's port budgets pass
+       recorded as rejected (run rf64-plan: every region at or under 64.2%); the floorplan check.
+       The placer put 107 of the 257 output registers in the bands, 82 in bank channel 2 and 68
+       in the central channel, 33.1 um from their pins on average; sign-off's port budgets pass
    * - Q-3
      - A wrapper proof whose relation maps only the words fails from equal arrays with the
        128-word file's read data at 0, the select at 0 and the low half's read data at 1: the

@@ -800,15 +800,15 @@ modes, reset sequence and software interface are release 1.4's, and its outline 
 tracks are release 1.4's. Sign-off holds the ports, pins, pin order and outline to release 1.4's
 routed layout. Cells, files and wires are placed and routed anew.
 
-At work, sign-off's workload figure is 107.73 mW at TT (development build of commit 8444c13),
+At work, sign-off's workload figure is 107.63 mW at TT (development build of commit 76c95b8),
 against its bar of 108.41 mW. It includes the 3.333 mW that the IR analysis assumes for each of
-the sixteen files (53.33 mW), so the cells' and files' own power is 54.40 mW, against release
+the sixteen files (53.33 mW), so the cells' and files' own power is 54.30 mW, against release
 1.6's 51.8 mW and its bar of 55.09 mW. The core's power budget should say which of the two
 figures it takes, since the assumed file power is not activity of the files' views and is twice
 what two halves sharing one access stream can draw. At idle, with both clocks running, no
-request and every file's clock gated off, the block draws 4.69 mW by the project's measurement
+request and every file's clock gated off, the block draws 4.67 mW by the project's measurement
 (``idle_power.txt`` of the hand-off), of which 2.06 mW is the files' leakage; with 16 x 3.333 mW
-assumed for the files the figure would be 58.02 mW.
+assumed for the files the figure would be 58.00 mW.
 
 The block's own static drop from its M9 pins, with 3.333 mW for each file, is 1.68% on VDD and
 1.28% on VSS, so the core's grid may take 0.32 and 0.72 points of the 2% on the two rails.
@@ -824,15 +824,15 @@ the new mean arrivals at the port registers (sign-off's clock check, development
      - TT
      - FF
    * - ``clk``
-     - 203.4 ps
-     - 152.0 ps
-     - 123.9 ps
+     - 203.7 ps
+     - 152.5 ps
+     - 124.5 ps
    * - ``hclk``
-     - 65.1 ps
-     - 47.8 ps
-     - 38.1 ps
+     - 65.3 ps
+     - 47.7 ps
+     - 37.9 ps
 
-The 509 port registers of ``clk`` lie within 15.4 ps of their mean at SS. The block holds 60
+The 505 port registers of ``clk`` lie within 19.2 ps of their mean at SS. The block holds 60
 islands of spare cells; none is in use. The scan chains are stitched anew, 8 chains of 803 flops
 with one lockup latch, and with ``scan_en`` high all 32 file clock gates are open, so test
 patterns must be generated from release 1.7's netlist. The hand-off folder

@@ -1905,8 +1905,9 @@ bank b's bits in quarter b of the core height, clocks, bus and test at the south
 in four full-height columns of four, the two halves of each replica stacked with bank 0's or 1's
 below bank 2's or 3's. Replica 0's files are mirrored with pins east and replica 1's unmirrored
 with pins west, so each bank's two columns face a bank channel where its pipelines sit. The files
-of a column abut, 28.032 um apart so that every pin keeps to the M4 tracks, with 1 um keep-outs at
-the column ends and the outer sides and 2 um on the pin side. The column pairs stand at the west
+of a column stand 28.08 um apart, 0.08 um between files, since their M4 obstructions reach both
+edges and wide M4 needs 0.072 um of spacing, and the pitch keeps every pin on the M4 tracks. The
+columns have 1 um keep-outs at their ends and outer sides and 2 um on the pin side. The column pairs stand at the west
 and east edges, whole strap pitches apart (die x 1.104, 25.680, 56.400 and 80.976 um), which
 leaves a central channel for intake, merge and allocator.
 
@@ -1932,9 +1933,9 @@ leaves a central channel for intake, merge and allocator.
 The start utilization is 64.89% (run rf64-layout). The two-row arrangement with half-height
 stacks at the grade's columns was tried at placement and rejected (run rf64-plan): it cannot keep
 release 1.4's M9 straps without a cut, and it placed with 5.9% more wire. At placement the
-regions' density on their rows is 64.9% and 64.3% in the bank channels, 64.1% in the central
-channel, 53.5% in the south band and 51.2% in the north band, all under the 70% bound. The
-readout's 257 output registers stand 33.4 um from their east pins on average (run rf64-plan).
+regions' density on their rows is 64.2% in both bank channels, 64.0% in the central channel,
+55.0% in the south band and 51.6% in the north band, all under the 70% bound. The readout's 257
+output registers stand 33.1 um from their east pins on average (run rf64-plan).
 The two-row trial's density was not measured, since the region script reads only column
 floorplans.
 

@@ -851,9 +851,9 @@ Release 1.7 (in progress)
 Release 1.7 is release 1.6's design on sixteen ``fakeregfile_64x64`` files, two for each SRAM,
 as a drop-in for release 1.4's slot in the 1 GHz part (*Henan-HIST plan*, section Release 1.7).
 It is not yet released: its clean-checkout ``make signoff SIGNOFF_ARGS=--record`` and release runs
-are open. The development build of commit 8444c13 ran ``make rf64-signoff SIGNOFF_ARGS=--record``
+are open. The development build of commit 76c95b8 ran ``make rf64-signoff SIGNOFF_ARGS=--record``
 with every project script of the part passing and ``SIGNOFF PASS`` (run rf64-signoff, layout of
-run 5 of run rf64-layout).
+run 6 of run rf64-layout).
 
 .. list-table::
    :header-rows: 1
@@ -861,25 +861,25 @@ run 5 of run rf64-layout).
    * - figure
      - release 1.7 (development build)
    * - setup at SS, hold at FF (``func``; ``shift``)
-     - +91.6 ps, +9.9 ps; +1,563.4 ps, +9.9 ps
+     - +92.6 ps, +10.4 ps; +1,554.3 ps, +9.2 ps
    * - workload power at TT (sign-off, at most 108.41 mW), instance power
-     - 107.73 mW, 54.40 mW (16 x 3.333 mW assumed for the files)
+     - 107.63 mW, 54.30 mW (16 x 3.333 mW assumed for the files)
    * - idle power at TT (project's measurement, at most 5 mW)
-     - 4.69 mW, of which 2.06 mW file leakage (release 1.4: 46.91 mW, fails)
+     - 4.67 mW, of which 2.06 mW file leakage (release 1.4: 46.91 mW, fails)
    * - SRAM port duty on the workload, low and high halves (read, write)
      - 44.8%, 47.5% and 45.1%, 47.8%
    * - IR drop at 3.333 mW per file, VDD and VSS
      - 1.68%, 1.28%
    * - cells synthesized, placed; cell area; wire length
-     - 19,135, 25,896; 4,187.2 um2; 189,084 um
+     - 19,135, 26,272; 4,220.3 um2; 188,246 um
    * - global-route overflow, router violations, DRC, LVS
      - 0, 0, pass, pass
    * - core skew at SS and FF; port registers
-     - 50.2 and 25.1 ps; 509 within 15.4 ps of their mean at SS
+     - 39.6 and 25.7 ps; 505 within 19.2 ps of their mean at SS (sign-off)
    * - SRAM clock gates
-     - 32 ICGx4, one per file clock pin, pins within 29.6 ps of the registers' mean at SS
+     - 32 ICGx4, one per file clock pin, pins within 12.6 ps of the registers' mean at SS
    * - density on rows at placement, highest region
-     - 64.9% (bank channel 1)
+     - 64.2% (both bank channels)
 
 Its wrapper faults are in run rf64-faults, its floorplan trials, cell area by unit and density by
 region in run rf64-plan, and the before-and-after table against releases 1.4 and 1.6 in run
@@ -893,13 +893,17 @@ Known weaknesses:
   the drop was 4.0% (runs 2 to 5 of run rf64-layout). The IR analysis loads every file at a
   128-word SRAM's 3.333 mW, which the workload's even split between halves does not approach.
 - The placer splits the logic of pipelines 1 and 5 between bank channel 1 and the central
-  channel, so their address nets cross column B. Bank channel 1 stands at 70.8% on its rows after
-  routing, against 64.9% at placement. The two-row trial's density by region was not measured.
+  channel, so their address nets cross column B. Bank channel 1 stands at 70.2% on its rows after
+  routing, against 64.2% at placement. The two-row trial's density by region was not measured.
   The readout's output registers are not confined to the bands, as the plan meant: the placer put
-  82 of 257 in bank channel 2 and 62 in the central channel, up to 118.1 um from their pins;
+  82 of 257 in bank channel 2 and 68 in the central channel, up to 118.2 um from their pins;
   sign-off's port budgets pass.
-- Core skew at SS is 50.2 ps, against release 1.6's 30.6 ps, and the file clock pins stand up to
-  29.6 ps from the registers' mean at SS; both are within the 80 ps bound.
+- Core skew at SS is 39.6 ps, against release 1.6's 30.6 ps, within the 80 ps bound. The routed
+  layout holds 3,694 hold buffers, 686 more than release 1.6, and hold at FF in ``shift`` is
+  +9.2 ps against the flow's 10 ps margin.
+- The files of a column first stood 0.032 um apart, and the router's 12 M4 spacing markers at
+  their seams went unnoticed through three layouts, because sign-off's routing and DRC checks did
+  not report them (run 6 of run rf64-layout).
 - The wrapper proof holds ``scan_en`` free but opens the gates in its two relation jobs (a third
   job proves each gate's enable equal to its file's), and a test enable tied to 0 or a gate
   enabled by any read passes it; the trace of L-3 and the power figures see those.

@@ -4,12 +4,12 @@ rf64-layout: the layouts of release 1.7
 Release 1.7 is placed and routed anew in release 1.4's outline (90.45 x 135.54 um) with the
 grade's pins (``grade/pins.txt``) and M9 straps (origin 8.912 um), by the flow's own stages with
 ``grade/settings.tcl``, ``lowpower/settings.tcl`` and ``rf64/settings.tcl``. The files stand in
-four full-height columns of four, abutted 28.032 um apart (die x 1.104, 25.680, 56.400 and
-80.976 um, from y 11.856 um), replica 0's files mirrored with pins east and replica 1's with pins
-west, so that each bank's two columns face a bank channel of 12.216 um between keep-outs. The
-central channel between the pairs is 20.36 um wide, and the bands below and above the columns
-hold 36 and 35 rows. Both runs took about four minutes from synthesis to the routed database at
-four threads.
+four full-height columns of four (die x 1.104, 25.680, 56.400 and 80.976 um), stacked 28.032 um
+apart from y 11.856 um in runs 1 to 5 and 28.08 um apart from y 11.808 um in run 6. Replica 0's
+files are mirrored with pins east and replica 1's have pins west, so that each bank's two columns
+face a bank channel of 12.216 um between keep-outs. The central channel between the pairs is
+20.36 um wide, and the bands below and above the columns hold 36 and 35 rows. Each
+run took two to six minutes from synthesis to the routed database at four threads.
 
 Run 1 (layout of commit a3f00e1)
 --------------------------------
@@ -18,7 +18,7 @@ Synthesis gave 19,151 cells (6,323 registers), with the estimate 20 ps short of 
 ``rst_n`` to ``m_axis_tvalid``, as in the grade, which the layout closes. The floorplan started at
 64.89% (3,042 taps), global placement ended at an overflow of 0.0988 with 150,024 um of HPWL and
 +78.3 ps of worst setup slack, and scan stitching made 8 chains of 803 flops with one lockup latch.
-Global routing ended with 2 overflowed tracks, and detailed routing with 0 violations; the router's
+Global routing ended with 2 overflowed tracks, and detailed routing with 12 M4 spacing markers (see run 6); the router's
 timing after its ECO rounds gave +79.5 ps of setup at SS and +10.0 ps of hold at FF.
 
 Sign-off of this layout (out folder ``build/rf64/signoff_dev``) passed every check but three:
@@ -45,7 +45,7 @@ sign-off configuration as a macro, for the frozen start only. Global placement g
 HPWL as run 1 (150,024 um). The tree
 placed the 32 SRAM gates beside their pins as ICGx4 with their feed chosen for the registers' mean
 of 232.2 ps at SS. Global routing ended with 5 overflowed M6 tracks over column B (die x 26.8 to
-27.4 um, y 86 to 89 um); detailed routing ended with 0 violations and the router's timing gave
+27.4 um, y 86 to 89 um); detailed routing ended with the same 12 markers and the router's timing gave
 +70.9 ps of setup at SS and +10.0 ps of hold at FF. Sign-off's IR check then gave 1.26% on VDD and
 1.07% on VSS, and the whole sign-off with ``--record`` (``build/rf64/signoff_rec``) ended::
 
@@ -123,7 +123,8 @@ Run 5 signed off (commit 8444c13)
 
 ``make rf64-signoff SIGNOFF_ARGS=--record`` on the build of run 5 (at four jobs, 13.6 minutes)
 ran every project script of the part and the whole sign-off. Global routing ended with no
-overflow; detailed routing with 0 violations.
+overflow. Detailed routing ended with 12 violations, which this record first read as 0 from an
+earlier line of the log (run 6).
 
 ::
 
@@ -146,11 +147,43 @@ against +78.9 ps on run 2's layout, runs from ``u_pipe_4.u_sram.read_select`` to
 ``u_pipe_4.write_count[26]``, through the read multiplexer. The cause of the 12.7 ps gain was not
 traced; the placement is run 2's, and the routing and its repair differ.
 
+Run 6 (commit 76c95b8, files 28.08 um apart)
+--------------------------------------------
+
+A second reading of run 5's router log found that detailed routing had ended with 12 violations,
+not 0: ``Violations left: 12 Metal Spacing on M4`` and "this layout does not close", one marker at
+each seam of two stacked files, between the files' own M4 obstructions. The 64-word file's
+abstract covers M4 from x 0.1 to 8.26 um over its whole height, the files stood 0.032 um apart,
+and M4 wider than 0.025 um needs 0.072 um of spacing. Sign-off's routing check and DRC passed all
+the same, since its violation count took none of them and the GDS merge leaves the file cells
+empty. Runs 1 and 2 had the same markers. Run 6 stands the files of a column 28.08 um apart, the
+next pitch that keeps every pin on the M4 tracks, with the columns starting 0.048 um lower; the
+north band keeps its 35 rows.
+
+Global routing ended with no overflow, and detailed routing with 0 violations. ``make rf64-signoff
+SIGNOFF_ARGS=--record`` on this build (13.4 minutes at four jobs) passed every project script of
+the part and gave::
+
+   figures: synth_cells=19135 placed_cells=26272 cell_area_um2=4220.31 utilisation_pct=68.40
+            wire_length_um=188246 vias=257215 power_mw=107.63 ir_drop_pct=1.678
+            setup_slack_func_SS_ns=0.092616 hold_slack_func_FF_ns=0.010439
+            setup_slack_shift_SS_ns=1.554341 hold_slack_shift_FF_ns=0.009244
+   SIGNOFF PASS henan_hist_rf64: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS now runs in the merge unit (``u_merge.s2_carry[95]`` to
+``u_merge.s3_inc[113]``, +92.6 ps). Idle power is 4.672 mW, core skew 39.6 ps at SS and 25.7 ps at
+FF, 506 port registers within 19.0 ps of their mean, density on rows at placement 51.6% to 64.2%,
+the spares' worst reach 12.47 um, the drop 1.68% on VDD and 1.28% on VSS, SLVT 2.2% of the routed
+cells. The routed layout holds 3,694 hold buffers against run 5's 3,216, for a worst hold of
++9.2 ps in ``shift`` and +10.4 ps in ``func`` at FF.
+
 Not met or not checked
 ----------------------
 
-- Runs 1 and 2 started detailed routing with 2 and 5 overflowed tracks at global route; run 5,
-  the released candidate, started it with none.
+- Runs 1 and 2 started detailed routing with 2 and 5 overflowed tracks at global route; runs 5
+  and 6 started it with none.
+- Runs 1, 2 and 5 ended detailed routing with 12 M4 spacing markers at the files' seams, which
+  their records first gave as 0; run 6, the released candidate, has none.
 - The two-row trial's density by region was not measured (run rf64-plan).
-- Bank channel 1 stands at 70.8% on its rows after routing (64.9% at placement), the tree, hold
+- Bank channel 1 stands at 70.2% on its rows after routing (64.2% at placement), the tree, hold
   buffers and repair having landed there.

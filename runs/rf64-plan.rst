@@ -42,8 +42,8 @@ Cell area by unit and density by region
 ``make rf64-plan-areas`` (``scripts/unit_areas.py``) sorts the standard cells by unit in release
 1.4's and release 1.6's routed layouts, the copy's synthesized netlist and the part's placed
 layout, and measures the chosen floorplan's regions at placement and after routing. It ran in
-``make rf64-signoff`` on the build of commit 8444c13 (run 5 of run rf64-layout), whose placement is
-run 2's, since runs 3 to 5 changed only vias above the files. Areas are in um2, without padding.
+``make rf64-signoff`` on the build of commit 76c95b8 (run 6 of run rf64-layout, the released
+floorplan). Areas are in um2, without padding.
 
 .. list-table::
    :header-rows: 1
@@ -57,44 +57,44 @@ run 2's, since runs 3 to 5 changed only vias above the files. Areas are in um2, 
      - 84.0
      - 83.9
      - 66.1
-     - 83.4
+     - 83.8
    * - merge
      - 562.0
      - 559.2
      - 489.6
-     - 560.8
+     - 560.0
    * - allocator
      - 919.3
      - 915.0
      - 766.0
-     - 919.5
+     - 919.2
    * - update pipelines (eight, with the wrappers)
      - 767.5
      - 759.1
      - 730.2
-     - 841.7
+     - 841.5
    * - readout
      - 1,126.5
      - 1,121.5
      - 953.5
-     - 1,136.4
+     - 1,135.1
    * - register slave and crossings
      - 123.8
      - 124.8
      - 109.7
-     - 124.8
+     - 124.0
    * - ports, tree, hold buffers, spares, taps
      - 574.6
      - 562.5
      - 25.5
-     - 274.2
+     - 274.3
    * - total
      - 4,157.7
      - 4,126.0
      - 3,140.5
-     - 3,940.7
+     - 3,937.7
 
-The pipelines grow by 83 um2 at placement against release 1.6's routed figure, the 16 new
+The pipelines grow by 82 um2 at placement against release 1.6's routed figure, the 16 new
 gates, 8 select registers and read multiplexers of the wrappers with their buffers.
 
 .. list-table::
@@ -106,38 +106,38 @@ gates, 8 select registers and read multiplexers of the wrappers with their buffe
      - density on rows, placed
      - density on rows, routed
    * - south band
-     - 2,696
-     - 457.9
-     - 53.5%
-     - 60.5%
+     - 2,783
+     - 469.6
+     - 55.0%
+     - 62.1%
    * - bank channel 1 (pipelines 0, 1, 4, 5)
-     - 6,408
-     - 842.4
-     - 64.9%
-     - 70.8%
+     - 6,340
+     - 834.4
+     - 64.2%
+     - 70.2%
    * - central channel
-     - 8,187
-     - 1,382.2
-     - 64.1%
-     - 68.6%
+     - 8,118
+     - 1,380.8
+     - 64.0%
+     - 69.1%
    * - bank channel 2 (pipelines 2, 3, 6, 7)
-     - 6,222
-     - 835.9
-     - 64.3%
-     - 67.5%
+     - 6,225
+     - 835.4
+     - 64.2%
+     - 68.5%
    * - north band
-     - 2,183
-     - 422.4
-     - 51.2%
-     - 56.5%
+     - 2,165
+     - 417.5
+     - 51.6%
+     - 57.4%
 
 Every region is at or under 65% at placement and none above 70%, as the plan asks
 (``PLAN PASS``; a copy with half the central channel's rows taken out gives ``PLAN FAIL`` at
-128%, ``make rf64-plan-areas-case``). The routed column adds the tree, hold buffers and repair,
-which bring bank channel 1 to 70.8%. The readout's 257 output registers that
-drive ``m_axis_`` ports stand 33.4 um from their pins on average, at most 118.1 um
-(``u_readout.tlast`` to ``m_axis_tlast``), 82 of them in bank channel 2, 76 in the south band, 62
-in the central channel and 37 in the north band; the port registers' timing is sign-off's.
+127.9%, ``make rf64-plan-areas-case``). The routed column adds the tree, hold buffers and repair,
+which bring bank channel 1 to 70.2%. The readout's 257 output registers that
+drive ``m_axis_`` ports stand 33.1 um from their pins on average, at most 118.2 um
+(``u_readout.tlast`` to ``m_axis_tlast``), 82 of them in bank channel 2, 75 in the south band, 68
+in the central channel and 32 in the north band; the port registers' timing is sign-off's.
 
 Not measured: the two-row trial's density by region, since the region script derives regions only
 from column floorplans; it was rejected on its straps and wire length above.

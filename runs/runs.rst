@@ -559,13 +559,13 @@ spare-layout).
      - 64.89% and 65.06% at the start
      - 19,151 synthesized
    * - `rf64-layout <rf64-layout.rst>`_
-     - a3f00e1, 71fbb0c, 4264981 (runs 3 and 4 as trials), 8444c13
-     - GDS; full sign-off of runs 1, 2 and 5 (FAIL, PASS, PASS), IR alone on runs 3 to 5
-     - +78.9 (run 2) and +91.6 (run 5), sign-off
+     - a3f00e1, 71fbb0c, 4264981 (runs 3 and 4 as trials), 8444c13, 76c95b8
+     - GDS; full sign-off of runs 1, 2, 5 and 6 (FAIL, PASS, PASS, PASS), IR alone on runs 3 to 5
+     - +78.9 (run 2), +91.6 (run 5) and +92.6 (run 6), sign-off
      - 0
-     - +9.6 (run 2) and +9.9 (run 5), sign-off
-     - 2, 5, 0, 22 and 0 tracks
-     - 0 (sign-off drc)
+     - +9.6 (run 2), +9.9 (run 5) and +9.2 (run 6), sign-off
+     - 2, 5, 0, 22, 0 and 0 tracks
+     - 12 router markers in runs 1, 2 and 5, 0 in run 6 (sign-off drc passes on all)
      - 64.89% at the start
      - 19,135 synthesized
    * - `rf64-faults <rf64-faults.rst>`_

@@ -97,17 +97,17 @@ henan_hist_eco1,timed_endpoints,28096
 henan_hist_eco1,wire_length_um,160787
 henan_hist_rf64,bench_cycles,2167
 henan_hist_rf64,bench_increments_per_cycle,8
-henan_hist_rf64,cell_area_um2,4187.17
+henan_hist_rf64,cell_area_um2,4220.31
 henan_hist_rf64,core_area_um2,11776.1
 henan_hist_rf64,die_area_um2,12259.6
 henan_hist_rf64,excepted_endpoints,724
 henan_hist_rf64,exceptions,12
-henan_hist_rf64,hold_slack_ns,0.009945
+henan_hist_rf64,hold_slack_ns,0.009244
 henan_hist_rf64,increments_per_ns,8
 henan_hist_rf64,max_delays_ns,11
 henan_hist_rf64,period_ns,1
-henan_hist_rf64,power_mw,107.729
-henan_hist_rf64,setup_slack_ns,0.091644
+henan_hist_rf64,power_mw,107.631
+henan_hist_rf64,setup_slack_ns,0.092616
 henan_hist_rf64,synth_cells,19135
 henan_hist_rf64,timed_endpoints,30676
-henan_hist_rf64,wire_length_um,189084
+henan_hist_rf64,wire_length_um,188246
