@@ -903,7 +903,8 @@ Known weaknesses:
   +9.2 ps against the flow's 10 ps margin.
 - The files of a column first stood 0.032 um apart, and the router's 12 M4 spacing markers at
   their seams went unnoticed through three layouts, because sign-off's routing and DRC checks did
-  not report them (run 6 of run rf64-layout).
+  not report them (run 6 of run rf64-layout). The flow's routing and ECO stages end with a
+  warning, not an error, when the router leaves violations; releases 1.0 to 1.6 have none left.
 - The wrapper proof holds ``scan_en`` free but opens the gates in its two relation jobs (a third
   job proves each gate's enable equal to its file's), and a test enable tied to 0 or a gate
   enabled by any read passes it; the trace of L-3 and the power figures see those.
