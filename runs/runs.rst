@@ -568,6 +568,16 @@ spare-layout).
      - 12 router markers in runs 1, 2 and 5, 0 in run 6 (sign-off drc passes on all)
      - 64.89% at the start
      - 19,135 synthesized
+   * - `rf64-signoff <rf64-signoff.rst>`_
+     - 76c95b8
+     - full sign-off with ``--record`` and the project's scripts, against releases 1.4 and 1.6
+     - +92.6 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0 (sign-off drc), 0 router violations
+     - 68.4% placed
+     - 19,135 synthesized, 26,272 placed
    * - `rf64-faults <rf64-faults.rst>`_
      - 7dbdd66
      - bench, side-by-side run and trace of 8 wrapper faults
