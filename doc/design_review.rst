@@ -1074,13 +1074,16 @@ Findings from reading release 1.6:
      - The records name the registers that differ and the ports that reach them, and say whether
        the count follows the layout or the design. Release 1.7's list is recorded the same way.
      - the skew check's port-register lists, 1.5 against 1.6 and 1.6 against 1.7 (run
-       rf64-signoff)
+       rf64-signoff: every register that differs is a scan chain's first or last flop, reached
+       from one ``scan_in`` or ``scan_out`` port, so the count follows the stitching)
    * - L-2
      - The SRAM gates' report gave 75.5 to 77.1 ps of slew at SS on the skew check's parasitics,
        while sign-off's worst path shows 102.6 ps at the gated pin of ``u_pipe_5``.
      - low
      - The gates' report reads the parasitics and corner of sign-off's timing.
-     - the gates' report beside sign-off's slew at each gated pin (run rf64-signoff)
+     - the gates' report beside sign-off's slew at each gated pin (run rf64-signoff: both give
+       78.5 ps at the pin of sign-off's worst path from a file; the 102 ps was the line of the
+       gate's output on that path, not of the pin)
    * - L-3
      - Nothing checks the SRAM gates' test enable: a copy that ties the wrappers' ``scan_en`` to 0
        passes both proofs and the bench.
