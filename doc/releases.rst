@@ -845,21 +845,56 @@ The known weaknesses of releases 1.0 to 1.6 are:
   measurement and sign-off run in ``make signoff``. Its bench runs with the others two at a time
   beside the other steps, after five side by side ran out of memory on a loaded machine.
 
-Release 1.7 (in progress)
--------------------------
+Release 1.7
+-----------
 
 Release 1.7 is release 1.6's design on sixteen ``fakeregfile_64x64`` files, two for each SRAM,
-as a drop-in for release 1.4's slot in the 1 GHz part (*Henan-HIST plan*, section Release 1.7).
-It is not yet released: its clean-checkout ``make signoff SIGNOFF_ARGS=--record`` and release runs
-are open. The development build of commit 76c95b8 ran ``make rf64-signoff SIGNOFF_ARGS=--record``
-with every project script of the part passing and ``SIGNOFF PASS`` (run rf64-signoff, layout of
-run 6 of run rf64-layout).
+for an SoC whose memory set offers the 1R1W register file at 64 words and no deeper. Each
+wrapper splits its SRAM by word-address bit 6 (``rf64/rtl.patch``, applied after release 1.6's
+four patches), with one select register loaded with ``ren`` and each of the four file clock pins
+gated by its own file's enable. It keeps release 1.4's function and is a drop-in for release
+1.4's slot in the 1 GHz part: outline, ports, pin shapes and order, M9 straps and reserved M7
+tracks (*Henan-HIST integration notes*, section Release 1.7). The files stand in four full-height
+columns of four with a central channel for intake, merge and allocator (*Henan-HIST plan*, section
+Release 1.7). Its settings and make include are in ``rf64/``.
+
+Six layouts were built (run rf64-layout). The first failed sign-off's IR check on VSS, the second
+passed sign-off with 5 tracks of global-route overflow, three trials of the vias under the files'
+M5 straps removed the overflow at 0.75 um with the drop at 1.68%, and the sixth stands the stacked
+files 0.08 um apart, where the router had left 12 M4 spacing markers at their seams. Idle power is
+4.67 mW against the bound of 5 mW, and sign-off's workload figure 107.63 mW against 108.41 mW (run
+rf64-signoff). The copy's RTL is proved equal to release 1.4's, the two-file wrapper by induction
+on the relation of review finding Q-3, and eight hand-made wrapper faults were run on the bench
+and on a side-by-side simulation of both wrappers (run rf64-faults). Its views are in
+``build/rf64/handoff/``, with the idle power, the gates' reports and sign-off's workload power
+added.
+
+Release 1.7 is built by ``make signoff`` after release 1.6, from synthesis to GDS, with its own
+configuration, ``signoff/henan_hist_rf64.toml``, whose frozen table holds release 1.4's ports,
+pins, pin order and outline. It is commit 76c95b8. A clean clone of it ran ``make signoff
+SIGNOFF_ARGS=--record`` in 104 minutes and gave ``SIGNOFF PASS`` for the seven configurations,
+with every project script passing, the idle measurement and the failing measurement of release
+1.4 among them. ``signoff run --release`` of each configuration, one after another on the same
+build, then passed with the record check and ``signoff/pending`` empty (run release-1.7). The
+layouts of releases 1.0 to 1.6 are byte for byte their released ones, release 1.7's is that of run
+6 of run rf64-layout, and ``runs/released.sha256`` now holds it as well.
+
+.. image:: rf64.png
+   :width: 480
+   :alt: routed layouts of release 1.4 and of the part on 64-word files at one scale
+
+The drawing shows release 1.4's routed layout (left) and release 1.7's with its 32 file clock
+gates marked green and framed (right), at one scale. It is drawn by ``make GRADE=rf64/rf64.mk
+doc/rf64.png`` from the development build of run 6.
+
+The figures below were measured by run rf64-signoff on the development build of commit 76c95b8,
+whose layout run release-1.7 rebuilt unchanged with the same sign-off figures.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.7 (development build)
+     - release 1.7
    * - setup at SS, hold at FF (``func``; ``shift``)
      - +92.6 ps, +10.4 ps; +1,554.3 ps, +9.2 ps
    * - workload power at TT (sign-off, at most 108.41 mW), instance power
@@ -880,10 +915,6 @@ run 6 of run rf64-layout).
      - 32 ICGx4, one per file clock pin, pins within 12.6 ps of the registers' mean at SS
    * - density on rows at placement, highest region
      - 64.2% (both bank channels)
-
-Its wrapper faults are in run rf64-faults, its floorplan trials, cell area by unit and density by
-region in run rf64-plan, and the before-and-after table against releases 1.4 and 1.6 in run
-rf64-signoff.
 
 Known weaknesses:
 

@@ -548,6 +548,16 @@ spare-layout).
      - 0 (sign-off drc)
      - 52%, 52%, 54.4%, 54.4%, 64.1% and 64.1%
      - 17,823, 18,034, 18,560, 18,533, 18,533 and 18,573 synthesized
+   * - `release-1.7 <release-1.7.rst>`_
+     - 76c95b8
+     - clean-checkout ``make signoff`` of seven configurations, then ``--release`` of each
+     - +92.6 (release 1.7, sign-off)
+     - 0
+     - +9.2 (release 1.7, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 68.4% placed (release 1.7)
+     - 19,135 synthesized (release 1.7)
    * - `rf64-plan <rf64-plan.rst>`_
      - a3f00e1, 71fbb0c
      - global placement of two floorplans
