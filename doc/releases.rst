@@ -944,5 +944,8 @@ Known weaknesses:
 - The port-register lists of releases 1.5, 1.6 and 1.7 differ only in the scan chains' first and
   last flops, which stitching picks by placement (L-1). The gates' report reads sign-off's own
   parasitics at each corner (L-2).
+- Run rf64-signoff's release 1.4 column of workload power by class and unit comes from the power
+  breakdown on a copy of sign-off's instance table with one cell's internal power of -1.8e-14 W
+  set to 0, since the script refuses negative power.
 - CI runs release 1.7's flow only through global placement; its routed layout, proofs of the
   routed netlist, idle measurement and sign-off run in ``make signoff``.
