@@ -231,6 +231,51 @@ def read_lef(path, lib):
             position += 1
 
 
+# liberty
+
+class Cells:
+    def __init__(self):
+        self.names = set()
+        self.gates = {}
+
+
+LIBERTY_GROUP = re.compile(r'^\s*(cell|pin)\s*\(\s*"?([^")\s]+)"?\s*\)')
+LIBERTY_FLAG = re.compile(r'^\s*(clock_gating_integrated_cell|clock_gate_clock_pin|clock_gate_out_pin)'
+                          r'\s*:\s*"?([^";\s]+)')
+
+
+def read_liberty(path, cells):
+    # cell names, and each integrated clock gate's clock and output pins
+    found = {}
+    cell = None
+    pin = None
+    with open_text(path) as handle:
+        for line in handle:
+            group = LIBERTY_GROUP.match(line)
+            if group:
+                if group.group(1) == "cell":
+                    cell = group.group(2)
+                    pin = None
+                    cells.names.add(cell)
+                else:
+                    pin = group.group(2)
+                continue
+            flag = LIBERTY_FLAG.match(line)
+            if not flag or cell is None:
+                continue
+            key, value = flag.groups()
+            if key == "clock_gating_integrated_cell":
+                found.setdefault(cell, {})
+            elif value == "true" and pin is not None:
+                found.setdefault(cell, {})[key] = pin
+    if not cells.names:
+        raise InputError(f"{path} describes no cell")
+    for name, pins in found.items():
+        if "clock_gate_clock_pin" not in pins or "clock_gate_out_pin" not in pins:
+            raise InputError(f"{path}: the clock gate {name} has no clock_gate_clock_pin or clock_gate_out_pin")
+        cells.gates[name] = (pins["clock_gate_clock_pin"], pins["clock_gate_out_pin"])
+
+
 # def
 
 class Component:
@@ -760,8 +805,11 @@ def passes_clock(master):
     return outputs[0].name
 
 
-def gate_output(master):
-    # a clock gate: a clock input and one output
+def gate_output(master, pin_name, gates):
+    # the kit's gates mark their output USE SIGNAL in the LEF, so the Liberty names them
+    gate = gates.get(master.name)
+    if gate is not None:
+        return gate[1] if pin_name == gate[0] else None
     clocks = [pin for pin in master.pins.values() if pin.use == "CLOCK" and pin.direction == "INPUT"]
     outputs = [pin for pin in master.pins.values() if pin.direction == "OUTPUT"]
     if clocks and len(outputs) == 1 and outputs[0].use == "CLOCK":
@@ -769,7 +817,7 @@ def gate_output(master):
     return None
 
 
-def check_trunks(design, lib, clock_ports, macro_clock_pins, trunk_layers, reach, limit):
+def check_trunks(design, lib, cells, clock_ports, macro_clock_pins, trunk_layers, reach, limit):
     units = design.units
     by_name = {net.name: net for net in design.nets if not net.special}
     drivers = {}
@@ -803,6 +851,7 @@ def check_trunks(design, lib, clock_ports, macro_clock_pins, trunk_layers, reach
             raise InputError(f"no net connects the clock port {port}")
         roots.extend(found)
     clock_nets = []
+    gated = set()
     seen = set()
     queue = list(roots)
     while queue:
@@ -815,7 +864,12 @@ def check_trunks(design, lib, clock_ports, macro_clock_pins, trunk_layers, reach
             component = design.components[inst]
             master = lib.masters[component.master]
             if clock_pin(master, pin, macro_clock_pins):
-                out = gate_output(master)
+                if not master.kind.startswith("BLOCK") and master.name not in cells.names:
+                    raise InputError(f"no Liberty file describes {master.name}, whose clock pin {inst}/{pin} "
+                                     f"is on net {name}, so it cannot be told from a clock gate")
+                out = gate_output(master, pin, cells.gates)
+                if out and master.name in cells.gates:
+                    gated.add(inst)
             else:
                 out = passes_clock(master)
             if out and out in output_net.get(inst, {}):
@@ -884,7 +938,8 @@ def check_trunks(design, lib, clock_ports, macro_clock_pins, trunk_layers, reach
                      f"({um(rect[2], units)} {um(rect[3], units)}) lies outside {'/'.join(trunk_layers)} "
                      f"and farther than {reach} um from the net's pins")
     summary = (f"{len(clock_nets)} clock nets from {' '.join(clock_ports)}, {len(trunks)} trunk nets, "
-               f"{um(lower_length, units)} um of trunk wire on lower layers away from pins")
+               f"{len(gated)} clock gates followed, {um(lower_length, units)} um of trunk wire on lower layers "
+               f"away from pins")
     return len(offenders) + len(unrouted), summary, lines, len(trunks)
 
 
@@ -971,6 +1026,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells and macros")
+    parser.add_argument("--liberty", action="append", default=[],
+                        help="Liberty of the cells with clock pins, for the clock gates (repeat)")
     parser.add_argument("--dense", required=True, help="list of pin-dense masters, one or more a line")
     parser.add_argument("--clock-port", action="append", default=[], help="clock root port (repeat)")
     parser.add_argument("--macro-clock-pin", action="append", default=[], help="clock pin name of macros (repeat)")
@@ -987,13 +1044,18 @@ def main():
             raise InputError("no LEF given")
         if not args.clock_port:
             raise InputError("no clock port given")
+        if not args.liberty:
+            raise InputError("no Liberty given")
         lib = Library()
         for path in args.lef:
             read_lef(path, lib)
+        cells = Cells()
+        for path in args.liberty:
+            read_liberty(path, cells)
         patterns = read_dense(args.dense)
         design = read_def(args.def_file, lib)
         results.append(("reserved_m7",) + check_reserved(design, lib, args.reserved_layer, args.show))
-        count, summary, lines, trunks = check_trunks(design, lib, args.clock_port, set(args.macro_clock_pin),
+        count, summary, lines, trunks = check_trunks(design, lib, cells, args.clock_port, set(args.macro_clock_pin),
                                                      args.trunk_layers.split(","), args.pin_reach, args.show)
         notes = [] if trunks else ["no trunk net was found: the clock has no tree"]
         results.append(("clock_trunks", count + (0 if trunks else 1), summary, lines, notes))

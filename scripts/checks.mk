@@ -21,10 +21,12 @@ $(DENSE_CELLS): flow/padding.tcl scripts/dense_cells.tcl
 	CHECKS_KIT=$(CHECKS_KIT) DENSE_CELLS=$@ $(CHECKS_TIMER) scripts/dense_cells.tcl > $(CHECKS_DIR)/dense_cells.log
 	wc -l < $@
 
-RULES_KIT = --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) \
+# integrated clock gates for the clock trunk walk
+RULES_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_*.lib*))
+RULES_KIT = --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF)) $(addprefix --liberty ,$(RULES_LIBERTY)) \
     --macro-clock-pin rclk --macro-clock-pin wclk --pin-reach 1.0
 RULES_ARGS = $(RULES_KIT) --clock-port clk --clock-port hclk
-RULES_INPUTS = $(ROUTED_DEF) $(DENSE_CELLS) scripts/check_rules.py
+RULES_INPUTS = $(ROUTED_DEF) $(DENSE_CELLS) $(RULES_LIBERTY) scripts/check_rules.py
 
 $(CHECKS_DIR)/rules.sha256: $(RULES_INPUTS) FORCE
 	$(call stamp,$(RULES_INPUTS),$(RULES_ARGS))
@@ -147,6 +149,14 @@ checks-cases: $(SIM_CELLS) idle-power-cases
 	    $(RULES_KIT) --clock-port clk --report $(CASES_DIR)/rules_clean.rpt
 	$(PYTHON) scripts/check_rules.py --def tests/cases/rules/bad.def --dense tests/cases/rules/dense_cells.txt \
 	    $(RULES_KIT) --clock-port clk --report $(CASES_DIR)/rules_bad.rpt; test $$? -eq 1
+	$(PYTHON) scripts/check_rules.py --def tests/cases/rules/gated.def --dense tests/cases/rules/dense_cells.txt \
+	    $(RULES_KIT) --clock-port clk --report $(CASES_DIR)/rules_gated.rpt; \
+	    test $$? -eq 1 && grep -q '^RULES FAIL (1 of 3 rules)$$' $(CASES_DIR)/rules_gated.rpt \
+	    && grep -q '^  clk_gated: M3 wire .* lies outside M6/M7' $(CASES_DIR)/rules_gated.rpt
+	$(PYTHON) scripts/check_rules.py --def tests/cases/rules/gated.def --dense tests/cases/rules/dense_cells.txt \
+	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) --liberty $(lastword $(RULES_LIBERTY)) --clock-port clk \
+	    --report $(CASES_DIR)/rules_gate_unknown.rpt > /dev/null; \
+	    test $$? -eq 2 && grep -q 'no Liberty file describes ICGx1_ASAP7_75t_R' $(CASES_DIR)/rules_gate_unknown.rpt
 	$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan/chains.v $(SCAN_ARGS) \
 	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) \
 	    --bench $(CASES_DIR)/chains_tb.v --summary $(CASES_DIR)/chains.json
