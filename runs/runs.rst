@@ -598,3 +598,14 @@ spare-layout).
      -
      -
      -
+   * - `rules-gates <rules-gates.rst>`_
+     - 6c92c4f on the layouts of 76c95b8
+     - the rules check through the clock gates on the seven released layouts: release 1.5 fails the
+       trunk rule (0.404 um below a gate off M6 and M7), the other six pass
+     - not timed
+     -
+     - not timed
+     -
+     -
+     -
+     -
