@@ -3,7 +3,7 @@
 ECO1 = eco1
 ECO1_DIR = build/$(ECO1)
 ECO1_SRC = $(ECO1_DIR)/src
-ECO1_PATCHES = eco/rtl.patch eco/tb.patch
+ECO1_PATCHES = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch
 ECO1_BASE := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 ECO1_SOURCES = $(addprefix $(ECO1_SRC)/,$(ECO1_BASE))
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))

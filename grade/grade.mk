@@ -11,13 +11,13 @@ CONFIG = signoff/henan_hist_1ghz.toml
 # constraints read the release's file there
 SYNTH_ENV = DESIGN_HOME=$(CURDIR)
 
-GRADE_PATCHES = eco/rtl.patch eco/tb.patch grade/rtl.patch
+GRADE_PATCHES = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch
 GRADE_SRC = $(BUILD)/src
 GRADE_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 # release 1.1's patched copy, the reference of the equivalence check
 REFERENCE_SRC = $(BUILD)/reference
-REFERENCE_PATCHES = eco/rtl.patch eco/tb.patch
+REFERENCE_PATCHES = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch
 EQUIV_RTL := $(addprefix $(REFERENCE_SRC)/,$(call release_files,d["files"]))
 LAST_NETLIST = $(SYNTH_NETLIST)
 

@@ -3,7 +3,7 @@
 # terms: nets read, each found in the released netlist by its function over named registers and ports
 term	status_lane0_write	-	u_regs.data_phase & u_regs.hreadyout & u_regs.data_write & u_regs.data_register[1] & u_regs.data_register[0] & u_regs.data_lanes[0]	-	STATUS write with byte lane 0, the clear enable of the sticky bits
 term	hwdata7	-	hwdata[7]	-	write data bit 7 after its input buffer
-term	core_in_reset	-	!(u_cdc.u_core_reset_seen.stage_two | (test_mode & rst_n)) | u_cdc.core_link_down | !u_cdc.u_core_link_up_sync.stage_two | !u_cdc.u_core_ready_sync.stage_two	-	CORE_IN_RESET, with the core reset after its test_mode bypass
+term	core_in_reset	-	!u_cdc.core_reset_sampled_n | u_cdc.core_link_down | !u_cdc.u_core_link_up_sync.stage_two | !u_cdc.u_core_ready_sync.stage_two	-	CORE_IN_RESET, with the core reset as sampled on hclk
 term	hresetn_n	-	!hresetn	-	fabric reset, active high, after the input buffer
 term	read_select	-	hresetn & u_regs.data_phase & !u_regs.hreadyout & !u_regs.data_write	-	read data phase that loads hrdata
 term	status_select	-	u_regs.data_register[1] & u_regs.data_register[0]	-	STATUS addressed in the data phase
@@ -18,5 +18,5 @@ flop	spare_south2_SDFHx1_0	SDFHx1	u_regs.core_reset	D=core_reset_d	D off the tie
 gate	spare_south2_AO32x1_0	AO32x1	(read_select & status_select & core_reset_q) | hrdata7_d	A1=read_select A2=status_select A3=core_reset_q B1=hrdata7_d B2=hrdata7_d Y=hrdata7_next	STATUS term of hrdata[7]
 move	u_regs.hrdata[7]	-	-	D=hrdata7_next	hrdata[7] loads the new term
 # checks: the new nets against the RTL's next state, over every input combination
-check	core_reset_d	-	hresetn & ((!(u_cdc.u_core_reset_seen.stage_two | (test_mode & rst_n)) | u_cdc.core_link_down | !u_cdc.u_core_link_up_sync.stage_two | !u_cdc.u_core_ready_sync.stage_two) | (u_regs.core_reset & !(u_regs.data_phase & u_regs.hreadyout & u_regs.data_write & u_regs.data_register[1] & u_regs.data_register[0] & u_regs.data_lanes[0] & hwdata[7])))	-	next state of CORE_RESET
+check	core_reset_d	-	hresetn & ((!u_cdc.core_reset_sampled_n | u_cdc.core_link_down | !u_cdc.u_core_link_up_sync.stage_two | !u_cdc.u_core_ready_sync.stage_two) | (u_regs.core_reset & !(u_regs.data_phase & u_regs.hreadyout & u_regs.data_write & u_regs.data_register[1] & u_regs.data_register[0] & u_regs.data_lanes[0] & hwdata[7])))	-	next state of CORE_RESET
 check	hrdata7_next	-	hresetn & u_regs.data_phase & !u_regs.hreadyout & !u_regs.data_write & u_regs.data_register[0] & ((!u_regs.data_register[1] & u_regs.bin_count[7]) | (u_regs.data_register[1] & u_regs.core_reset))	-	next hrdata[7]
