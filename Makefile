@@ -78,6 +78,7 @@ synth: $(SYNTH_NETLIST)
 -include scripts/checks.mk
 ifeq ($(GRADE),)
 -include eco/eco1.mk
+include eco/reset_crossing/crossing.mk
 endif
 
 # equivalence of the last netlist with the rtl, or with the reference rtl that a grade names
