@@ -122,7 +122,7 @@ CI_STEPS = checks-cases reset-xcheck place_global check_floorplan equiv early \
     eco2-reset-xcheck eco2-equiv compact-design-file compact-pin-table compact-place_global compact-check_floorplan \
     compact-equiv compact-early lowpower-design-file lowpower-rtl-proof lowpower-place_global lowpower-check_floorplan \
     lowpower-equiv lowpower-early rf64-design-file rf64-rtl-proof rf64-place_global rf64-check_floorplan rf64-equiv \
-    rf64-early rf64-wrapper-sim rf64-wrapper-sim-case
+    rf64-early rf64-wrapper-sim rf64-wrapper-sim-case reset-crossing reset-crossing-case
 
 ci-copies:
 	$(MAKE) --no-print-directory build/eco1/src/applied

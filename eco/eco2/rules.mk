@@ -35,7 +35,7 @@ $(PNR_DIR)/final.sha256: $(ECO2_INPUTS) FORCE
 	$(call stamp,$(ECO2_INPUTS),$(ROUTER_VERSION) $(PNR_KIT))
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.sha256
-	$(PYTHON) scripts/check_released.py --table runs/released.sha256 --release 1.3
+	$(PYTHON) scripts/check_released.py --table runs/released.sha256 --release 1.3.1
 	$(PNR_ENV) SHIFT_SDC_FILES=$(SHIFT_SDC) ECO_START=$(GRADE_PNR)/final.odb ECO_EDITS=$(ECO2_EDITS) \
 	    $(ROUTER) eco/eco2/metal_eco.tcl > $(PNR_DIR)/final.log 2>&1 || { tail -n 20 $(PNR_DIR)/final.log; exit 1; }
 	@grep -h '^timing \|worst slack\|^antenna\|^eco: [0-9]\|$(ROUTER_SUMMARY)' $(PNR_DIR)/final.log | tail -n 30 || true
