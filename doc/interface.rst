@@ -124,14 +124,15 @@ Lane j adds its weight to bin ``vec_index[10j+9:10j]`` when ``vec_mask[j]`` is 1
 bit is 0 has no effect, whatever its index and weight. An active lane whose index is at or above
 BIN_COUNT is dropped and sets STATUS.DROPPED. Lanes of one vector that name the same bin add the
 sum of their weights, exactly as if they had been sent in separate vectors. A weight of 0 changes
-nothing.
+no count.
 
 ``vec_ready`` is a register. It is low while the core is in reset, during the clear of all bins that
 follows a core reset (about 130 cycles), while a command or a configuration change is carried out,
-and for a few cycles when a vector sends more than two distinct bins to one bank (a bank is
-``index[1:0]``). It is otherwise high, so a stream of vectors in which no bank receives more than two
-distinct bins is taken at one vector per cycle without ``vec_ready`` falling. ``vec_ready`` may fall
-while ``vec_valid`` is low. The sender may change or withdraw an offered vector at any time.
+and for at most ceil(n/2) - 1 cycles per vector that sends n > 2 distinct bins to one bank (a
+bank is ``index[1:0]``), alone or in a run of such vectors. It is otherwise high, so a stream of
+vectors in which no bank receives more than two distinct bins is taken at one vector per cycle
+without ``vec_ready`` falling. ``vec_ready`` may fall while ``vec_valid`` is low. The sender may
+change or withdraw an offered vector at any time.
 
 Every vector taken is counted exactly once. The order in which vectors are counted is not visible,
 because addition is the only operation.
@@ -154,9 +155,10 @@ Each bin holds a 32-bit count. CONFIG.SATURATE selects the overflow rule for eve
 The unit keeps every count as two partial counts inside, and the rule applies to their total, so
 the results above hold for any traffic. STATUS.SATURATED is set when a count overflows 32 bits
 under either rule. The overflow is found either at an addition or when the bin is read out, so for
-some traffic it is set only by the READOUT, no later than its DONE. SATURATED is never set while no
-count has overflowed. Because of the partial counts, a change of SATURATE or of BIN_COUNT clears
-every bin (see Configuration).
+some traffic it is set only by the READOUT, no later than its DONE. An overflow that only a READOUT
+would find is not reported if the bin is cleared first. SATURATED is never set while no count has
+overflowed. Because of the partial counts, a change of SATURATE or of BIN_COUNT clears every bin
+(see Configuration).
 
 A kept READOUT (CTRL.KEEP) leaves each bin that it sends holding exactly the value sent, saturated
 or wrapped by the rule in use, as one partial count with the other at 0. An overflow that the kept
@@ -362,7 +364,9 @@ every vector in flight and any readout in progress. After ``rst_n`` rises, the c
 CORE_IN_RESET reads 1, and an outstanding command ends with ABORTED set and BUSY cleared. As soon
 as the channel has restarted, early in the clear of all bins, the fabric sends the current CONFIG
 and BIN_COUNT again. The core installs them when the clear ends, so it always uses the register
-values, from its first vector on. Commands are refused while CORE_IN_RESET reads 1.
+values, from its first vector on, unless a fabric reset comes during the clear. The core then
+applies the reset configuration as after a fabric reset alone. Commands are refused while
+CORE_IN_RESET reads 1.
 
 A fabric reset (``hresetn`` low) returns the registers and sticky bits to their reset values. The
 core goes on with its traffic and with any command in progress. BUSY reads 1 while it runs, and its
@@ -383,7 +387,7 @@ alone can miss. Its value after each reset is:
 
    * - reset
      - CORE_RESET
-   * - power-up, in either order of the two resets' release
+   * - power-up, or a core reset that overlaps a fabric reset, in either order of release
      - 0 from the first rising edge of ``hclk`` at which ``hresetn`` is low, then 1 from the first
        edge after ``hresetn`` rises: the core's channel start after its reset waits for the fabric, so
        CORE_IN_RESET reads 1 after ``hresetn`` rises until the channel is up, even where the core's
@@ -466,6 +470,9 @@ Requests that meet
    * - core reset during a command, a kept READOUT included
      - ABORTED set, BUSY cleared, the stream stops at once, and the clear that follows the reset
        sets every bin to 0
+   * - core reset as a command ends
+     - ABORTED, DONE or both; DONE means that the command completed (for READOUT, that its last
+       beat was taken)
    * - fabric reset during a command
      - the command completes in the core; BUSY reads 1 until it does
 
