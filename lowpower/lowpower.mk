@@ -8,7 +8,7 @@ PIN_TABLE = compact/pins.txt
 CONFIG = signoff/henan_hist_compact_lp.toml
 SYNTH_ENV = DESIGN_HOME=$(CURDIR)
 
-COMPACT_PATCHES = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/eco2/tb.patch lowpower/rtl.patch
+COMPACT_PATCHES = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/reset_crossing/core_reset.patch eco/eco2/tb.patch lowpower/rtl.patch
 COMPACT_SRC = $(BUILD)/src
 COMPACT_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 

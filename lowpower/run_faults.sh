@@ -4,7 +4,7 @@ set -u
 
 JOBS=${JOBS:-4}
 DESIGN=${DESIGN:-lowpower/design.json}
-PATCHES=${PATCHES:-"eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/eco2/tb.patch lowpower/rtl.patch"}
+PATCHES=${PATCHES:-"eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/reset_crossing/core_reset.patch eco/eco2/tb.patch lowpower/rtl.patch"}
 MODELS=${MODELS:-"sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v"}
 
 if [ $# -lt 1 ]; then

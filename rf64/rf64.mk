@@ -11,7 +11,7 @@ SYNTH_ENV = DESIGN_HOME=$(CURDIR)
 
 SRAM_CELL = fakeregfile_64x64
 
-COMPACT_PATCHES = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/eco2/tb.patch lowpower/rtl.patch \
+COMPACT_PATCHES = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/reset_crossing/core_reset.patch eco/eco2/tb.patch lowpower/rtl.patch \
     rf64/rtl.patch
 COMPACT_SRC = $(BUILD)/src
 COMPACT_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')

@@ -5,7 +5,7 @@ set -u
 JOBS=${JOBS:-4}
 export JOBS
 export DESIGN=${DESIGN:-rf64/design.json}
-export PATCHES=${PATCHES:-"eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/eco2/tb.patch lowpower/rtl.patch rf64/rtl.patch"}
+export PATCHES=${PATCHES:-"eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/reset_crossing/core_reset.patch eco/eco2/tb.patch lowpower/rtl.patch rf64/rtl.patch"}
 export MODELS=${MODELS:-"sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_64x64.v"}
 FUNC_SDC=${FUNC_SDC:-rf64/func.sdc}
 WRAPPER_BENCH=${WRAPPER_BENCH:-"sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v rf64/wrapper_tb.sv"}

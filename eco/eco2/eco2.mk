@@ -15,7 +15,7 @@ METAL_ECO = 1
 GRADE_BUILD = build/1ghz
 GRADE_PNR = $(GRADE_BUILD)/pnr
 
-ECO2_PATCHES = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/eco2/tb.patch
+ECO2_PATCHES = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/reset_crossing/core_reset.patch eco/eco2/tb.patch
 ECO2_SRC = $(BUILD)/src
 ECO2_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 

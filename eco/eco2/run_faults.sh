@@ -13,7 +13,7 @@ mkdir -p "$1"
 scratch=$(cd "$1" && pwd)
 cd "$root"
 
-patches="eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/eco2/tb.patch"
+patches="eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch eco/reset_crossing/core_reset.patch eco/eco2/tb.patch"
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("grade/design.json"))["bench"]["plusargs"]))')
 runs+=("+test=core_reset_flag +period_ns=1.0")
 

@@ -7,7 +7,8 @@ CROSSING_BEFORE = $(CROSSING_DIR)/release_1.4_before
 
 CROSSING_PATCHES_1_1 = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch
 CROSSING_PATCHES_BEFORE = eco/rtl.patch eco/tb.patch grade/rtl.patch eco/eco2/rtl.patch eco/eco2/tb.patch
-CROSSING_PATCHES_1_4 = $(CROSSING_PATCHES_BEFORE) eco/reset_crossing/rtl.patch
+CROSSING_PATCHES_1_4 = eco/rtl.patch eco/tb.patch eco/reset_crossing/rtl.patch grade/rtl.patch eco/eco2/rtl.patch \
+    eco/reset_crossing/core_reset.patch eco/eco2/tb.patch
 
 $(eval $(call patched_copy,$(CROSSING_1_1),$(CROSSING_PATCHES_1_1)))
 $(eval $(call patched_copy,$(CROSSING_1_4),$(CROSSING_PATCHES_1_4)))
