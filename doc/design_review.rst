@@ -705,10 +705,14 @@ severity scale applies.
        "set at the first edge" is not guaranteed.
      - medium
      - The interface gives the first or second edge. The term stays 1 for at least two more edges,
-       so the bit is set at the latest by the second. The path is the core reset's assertion,
-       which sign-off's crossing table already covers (scheme reset from ``rst_n``), as for
-       ABORTED and CORE_IN_RESET.
-     - the new bench run's ``rst_n`` pulses; sign-off's crossings check
+       so the bit is set at the latest by the second. The bit is the one flop that reads the
+       synchronizer's output straight. CORE_IN_RESET, ABORTED and the link state read the core
+       reset from one sampling flop on ``hclk`` behind it, so they change together at the edge
+       after that flop, the second or third. Sign-off's reset crossings (scheme reset, from
+       ``rst_n`` and from the fabric's register of ``hresetn``) cover only the synchronizer chains
+       that they name, not the sampling flop or the logic behind it.
+     - the new bench run's ``rst_n`` pulses; ``make reset-crossing`` for a split between the
+       readers of the sampling flop
    * - N-2
      - At power-up with ``rst_n`` released long before ``hresetn``, the core may have ended its
        clear when the fabric leaves reset, so the bit would stay 0, against "1 after power-up".

@@ -108,6 +108,9 @@ together, and at power-up they can be released in either order. ``rst_n`` is ass
 asynchronously and released through a synchronizer on each clock. ``hresetn`` goes straight to the
 register slave's synchronous resets and to a register on ``hclk``, whose output the core captures
 asynchronously on ``clk``, so that the core sees exactly the fabric resets that the slave takes.
+Apart from STATUS.CORE_RESET, each domain's logic reads the other domain's reset only through one
+flop behind the synchronizer, which takes the synchronizer's clear at the first or second edge of
+its own clock after it (the ``hclk`` edges of STATUS are in *Henan-HIST interface*, Resets).
 
 A core reset forces ``vec_ready`` and ``m_axis_tvalid`` low as soon as ``rst_n`` falls, without a
 clock edge. In silicon this takes the delay through the synchronizer's asynchronous clear and the

@@ -360,13 +360,15 @@ such edge is ignored by the whole block.
 
 A core reset (``rst_n`` low) forces ``vec_ready`` and ``m_axis_tvalid`` low at once and discards
 every vector in flight and any readout in progress. After ``rst_n`` rises, the core clears all bins
-(CORE_IN_RESET reads 1 during this) and then raises ``vec_ready``. The fabric sees the core reset:
-CORE_IN_RESET reads 1, and an outstanding command ends with ABORTED set and BUSY cleared. As soon
-as the channel has restarted, early in the clear of all bins, the fabric sends the current CONFIG
-and BIN_COUNT again. The core installs them when the clear ends, so it always uses the register
-values, from its first vector on, unless a fabric reset comes during the clear. The core then
-applies the reset configuration as after a fabric reset alone. Commands are refused while
-CORE_IN_RESET reads 1.
+(CORE_IN_RESET reads 1 during this) and then raises ``vec_ready``. The fabric's status and link
+logic reads the core reset from one flop on ``hclk``, which takes its start at the first or the
+second rising edge after ``rst_n`` falls, since the fall comes at any time against ``hclk``. From
+the next edge, the second or the third after the fall, CORE_IN_RESET reads 1, and an outstanding
+command ends with ABORTED set and BUSY cleared. As soon as the channel has restarted, early in the
+clear of all bins, the fabric sends the current CONFIG and BIN_COUNT again. The core installs them
+when the clear ends, so it always uses the register values, from its first vector on, unless a
+fabric reset comes during the clear. The core then applies the reset configuration as after a
+fabric reset alone. Commands are refused while CORE_IN_RESET reads 1.
 
 A fabric reset (``hresetn`` low) returns the registers and sticky bits to their reset values. The
 core goes on with its traffic and with any command in progress. BUSY reads 1 while it runs, and its
@@ -399,9 +401,9 @@ alone can miss. Its value after each reset is:
      - 0 from the first rising edge of ``hclk`` at which ``hresetn`` is low, and 0 through the channel
        restart that follows, because CORE_IN_RESET follows the core alone
 
-``rst_n`` falls at any time against ``hclk``, and the fabric takes the start of a core reset at an
-``hclk`` edge, so the edge that sets CORE_RESET is the first or the second after ``rst_n`` falls.
-CORE_IN_RESET then reads 1 for at least two more edges, so no core reset is missed.
+CORE_RESET takes the core reset straight from the synchronizer on ``hclk``, not from the flop behind
+it, so it is set no later than the edge from which CORE_IN_RESET reads 1. The synchronizer stays
+cleared for at least two ``hclk`` edges, so no core reset is missed.
 
 Status events that the core raised before ``hresetn`` fell, or within a few core cycles after it,
 can meet the reset in the crossing. Each of them is either reported after the fabric leaves reset
@@ -461,10 +463,12 @@ Requests that meet
    * - W1C write to CORE_RESET while CORE_IN_RESET reads 1
      - the bit stays 1
    * - ``rst_n`` pulse shorter than an ``hclk`` cycle between two STATUS reads
-     - CORE_RESET reads 1 at the second read (1 GHz part, release 1.4)
-   * - STATUS read in the first cycle of a core reset
-     - CORE_IN_RESET can read 1 with CORE_RESET still 0, because the bit is set at the edge that loads
-       the read data; the next read shows CORE_RESET at 1
+     - CORE_RESET reads 1 at the second read, or at the third where the second read's data is loaded
+       at the first or second ``hclk`` edge after ``rst_n`` falls (1 GHz part, release 1.4)
+   * - STATUS read whose data is loaded at the first or second ``hclk`` edge after ``rst_n`` falls
+     - CORE_IN_RESET and CORE_RESET can each still read 0, because CORE_RESET is set at the first or
+       second edge and CORE_IN_RESET reads 1 from the second or third; every read loaded from the
+       third edge on shows both at 1
    * - STATUS read as a command ends
      - BUSY at 0 implies that DONE and the command's SATURATED and DROPPED are visible
    * - core reset during a command, a kept READOUT included

@@ -789,11 +789,12 @@ The known weaknesses of releases 1.0 to 1.6 are:
   runs; the fault script still runs it. Sign-off's mutant draw put no mutant in the new lines,
   which the 14 hand-made faults stand in for, in the four-state simulator only.
 - CORE_RESET is set at the first or second ``hclk`` edge after ``rst_n`` falls, because the core
-  reset reaches it asynchronously through the synchronizer's clear, as it reaches CORE_IN_RESET
-  and ABORTED (N-1). The bench drives ``rst_n`` at several phases but does not time it, and its
-  model expects the bit from the first edge, which zero-delay runs give; a bench with the wider
-  window was run but is not in release 1.4 (run eco2-faults). The bench's windows do not model a
-  power-up with ``hresetn`` held past the core's clear of all bins, where the bit reads 1 (N-2).
+  reset reaches it asynchronously through the synchronizer's clear, and reaches CORE_IN_RESET and
+  ABORTED through one more flop on ``hclk`` (N-1). The bench drives ``rst_n`` at several phases but
+  does not time it, and its model expects the bit from the first edge, which zero-delay runs give;
+  a bench with the wider window was run but is not in release 1.4 (run eco2-faults). The bench's
+  windows do not model a power-up with ``hresetn`` held past the core's clear of all bins, where
+  the bit reads 1 (N-2).
 - The flow gives an island's first spare flop to ``hclk`` on the global placement, and the spare
   check judges it on the routed one, taking either clock for an island within 1 um of the 15 um
   bound (strip2, 15.5 um). The ``dont_touch`` marks of logic spares are not in the DEF; the spare
