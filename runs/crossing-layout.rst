@@ -113,7 +113,7 @@ that order.
      - 0
    * - 1.5.1
      - anew
-     - 3 nets (the ``clk`` port net and two gated subtrees'), two rounds
+     - 3 nets (the ``clk`` port net and two tree nets), two rounds
      - 0
    * - 1.6.1
      - anew
