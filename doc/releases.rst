@@ -1,14 +1,18 @@
 Henan-HIST release notes
 ========================
 
-Henan-HIST, the vector histogram and scatter-add unit of a vision DSP core, has six releases, all
-signed off. Release 1.0 is the design signed off at RTL freeze, and every later release is built
-from an earlier one: release 1.1 as a functional ECO on release 1.0's routed database, release 1.2
-as a 1 GHz speed grade of release 1.1, release 1.3 as that grade with spare cells, release 1.4 as
-a fix in the metal and via layers of release 1.3's layout, and release 1.5 as a compact derivative
-of the 1 GHz part. ``make signoff`` builds them in that order from a clean checkout, except that
-the grade of release 1.3 takes the place of release 1.2's. The run records named here are in
-``runs/``, and their table is ``runs/runs.rst``.
+Henan-HIST, the vector histogram and scatter-add unit of a vision DSP core, has eight releases
+from 1.0 to 1.7 and six releases that mend their reset crossings, 1.1.1 and 1.3.1 to 1.7.1.
+Release 1.0 is the design signed off at RTL freeze, and every later release is built from an
+earlier one: release 1.1 as a functional ECO on release 1.0's routed database, release 1.2 as a
+1 GHz speed grade of release 1.1, release 1.3 as that grade with spare cells, release 1.4 as a fix
+in the metal and via layers of release 1.3's layout, release 1.5 as a compact derivative of the
+1 GHz part, release 1.6 as release 1.5 with its SRAM clocks gated, and release 1.7 as release
+1.6's design on 64-word register files. Releases 1.1.1 and 1.3.1 to 1.7.1 are releases 1.1 and
+1.3 to 1.7 with one sampling flop on each reset that crosses between the clock domains, built in
+the same way (last section). ``make signoff`` builds release 1.0 and those six in that order from
+a clean checkout, and each of releases 1.1 to 1.7 stays tied to its own commit. The run records
+named here are in ``runs/``, and their table is ``runs/runs.rst``.
 
 Release 1.0
 -----------
@@ -66,6 +70,9 @@ entry was corrected at commit e463e6e.
      - 100% and 100%; 27 of 30 and 18 of 20
    * - power on the workload (TT)
      - 73.5 mW, of which 63.9 mW is the SRAMs' estimate
+
+The rules check of that time stopped at the clock gates and did not judge the trunk nets below
+them; the corrected check passes this layout (run rules-gates).
 
 Closed with release 1.0:
 
@@ -191,6 +198,9 @@ byte those of runs release-1 and eco1-1.
    * - power on the workload (TT)
      - 73.7 mW, of which 63.9 mW is the SRAMs' estimate
 
+The rules check of that time did not judge the trunk nets below the clock gates; the corrected
+check passes this layout (run rules-gates).
+
 Closed with release 1.1: the RTL and bench patches, the compare points selected by function, the
 scripted ECO on the routed database (new cells placed with every start cell held, new flops
 scanned, clocked and stitched, incremental routing and repair), its own sign-off configuration
@@ -277,6 +287,9 @@ release-1.2 rebuilt byte for byte from a clean checkout.
      - 100% and 100%; 28 of 30 and 18 of 20
    * - power on the workload (TT)
      - 81.7 mW, of which 70.9 mW is the SRAMs' estimate; leakage 1.045 mW
+
+The rules check of that time did not judge the trunk nets below the clock gates, and the
+corrected check was not run on this layout.
 
 Closed with release 1.2: the flow's values moved into settings with release 1.0's defaults (both
 releases rebuilt byte for byte, run settings-rebuild), the baseline timing of release 1.1's layout
@@ -370,6 +383,9 @@ de87295 and signed off.
      - 100% and 100%; 28 of 30 and 18 of 20, as release 1.2 (same RTL)
    * - power on the workload (TT)
      - 81.85 mW, of which 70.9 mW is the SRAMs' estimate; leakage 1.046 mW
+
+The rules check of that time did not judge the trunk nets below the clock gates; the corrected
+check passes this layout (run rules-gates).
 
 Closed with release 1.3:
 
@@ -474,6 +490,9 @@ b6d9b55), whose layout is that of the development build of run eco2-layout.
      - 100% and 100%; 28 of 30 and 18 of 20 (the copy's bench, with the new run)
    * - power on the workload (TT)
      - 81.85 mW, of which 70.9 mW is the SRAMs' estimate; leakage 1.046 mW
+
+The rules check of that time did not judge the trunk nets below the clock gates; the corrected
+check passes this layout (run rules-gates).
 
 Closed with release 1.4:
 
@@ -594,6 +613,10 @@ The figures below were measured by run compact-signoff on the build of run relea
    * - power on the workload (TT)
      - 81.75 mW, of which 70.9 mW is the SRAMs' estimate; leakage 1.047 mW
 
+The rules check of that time did not judge the trunk nets below the clock gates. The corrected
+check fails this layout on one trunk net below a readout clock gate (run rules-gates). Release
+1.5.1 passes it.
+
 Closed with release 1.5:
 
 - the plan before any layout run (slot, start utilization of 61.5%, cell area by unit measured on
@@ -644,13 +667,14 @@ worth under 0.4 mW. Its settings and make include are in ``lowpower/``.
 
 Two layouts were built (run lowpower-layout). The first failed the trunk rule at the ``clk`` root
 buffer, which the router joined to its pin on M2 to M4; the second moves that buffer over its pin
-and passed every check. Idle power fell from 46.85 mW to 3.44 mW at TT, against a bound of 5 mW,
-and sign-off's workload figure from 81.75 mW to 78.46 mW, with every other figure at release 1.5's
-bar (run lowpower-signoff). The copy's RTL is proved equal to release 1.4's, the wrapper with the
-macro's and the gate's models and the rest with the wrappers at their pins, and nine hand-made
-faults of the gates were run on the bench (run lowpower-faults). Its views are in
-``build/lowpower/handoff/``, with the idle power, the gates' report and sign-off's workload power
-added.
+and passed every check. The rules check of that time did not judge the trunk nets below the clock
+gates, and the corrected check passes this layout too (run rules-gates). Idle power fell from
+46.85 mW to 3.44 mW at TT, against a bound of 5 mW, and sign-off's workload figure from 81.75 mW
+to 78.46 mW, with every other figure at release 1.5's bar (run lowpower-signoff). The copy's RTL is
+proved equal to release 1.4's, the wrapper with the macro's and the gate's models and the rest
+with the wrappers at their pins, and nine hand-made faults of the gates were run on the bench (run
+lowpower-faults). Its views are in ``build/lowpower/handoff/``, with the idle power, the gates'
+report and sign-off's workload power added.
 
 Release 1.6 is built by ``make signoff`` after release 1.5, from synthesis to GDS, with its own
 configuration, ``signoff/henan_hist_compact_lp.toml``, whose frozen table holds release 1.5's
@@ -726,14 +750,18 @@ Files of release 1.6:
 Known weaknesses and open items
 -------------------------------
 
-Two items stay open:
+Four items stay open:
 
-- the weaknesses below; none of them fails a check, and the equivalence check's left-out parts
-  (register pairing and the glitch and crossing rule, which gave no answer in CI's time) are the
-  one item of the post-freeze review that is closed only in part (DR-25);
+- release 1.0 keeps the reset-crossing fault of releases 1.0 to 1.7, because its RTL is frozen
+  (last section); the 900 MHz part with the sampling flops is release 1.1.1;
+- release 1.5 as released fails the trunk rule of the corrected rules check, so it misses the
+  hand-over condition of a clean rules report; release 1.5.1 passes it;
+- the weaknesses below and those of release 1.7 and of releases 1.1.1 and 1.3.1 to 1.7.1; none
+  of them fails a check on the parts that ``make signoff`` builds, and the equivalence check's
+  left-out parts (register pairing and the glitch and crossing rule, which gave no answer in CI's
+  time) are the one item of the post-freeze review that is closed only in part (DR-25);
 - of release 1.3's review, SP-7 in part: a change of release 1.1's size would not fit the spares;
-  release 1.4, a change of a few gates and one register, was made and checked in full on the
-  development build.
+  releases 1.4 and 1.4.1, changes of a few gates and one register, were made and checked in full.
 
 The known weaknesses of releases 1.0 to 1.6 are:
 
@@ -789,12 +817,12 @@ The known weaknesses of releases 1.0 to 1.6 are:
   runs; the fault script still runs it. Sign-off's mutant draw put no mutant in the new lines,
   which the 14 hand-made faults stand in for, in the four-state simulator only.
 - CORE_RESET is set at the first or second ``hclk`` edge after ``rst_n`` falls, because the core
-  reset reaches it asynchronously through the synchronizer's clear, and reaches CORE_IN_RESET and
-  ABORTED through one more flop on ``hclk`` (N-1). The bench drives ``rst_n`` at several phases but
-  does not time it, and its model expects the bit from the first edge, which zero-delay runs give;
-  a bench with the wider window was run but is not in release 1.4 (run eco2-faults). The bench's
-  windows do not model a power-up with ``hresetn`` held past the core's clear of all bins, where
-  the bit reads 1 (N-2).
+  reset reaches it asynchronously through the synchronizer's clear, and from release 1.4.1 reaches
+  CORE_IN_RESET and ABORTED through one more flop on ``hclk`` (N-1). The bench drives ``rst_n`` at
+  several phases but does not time it, and its model expects the bit from the first edge, which
+  zero-delay runs give; a bench with the wider window was run but is not in release 1.4 (run
+  eco2-faults). The bench's windows do not model a power-up with ``hresetn`` held past the core's
+  clear of all bins, where the bit reads 1 (N-2).
 - The flow gives an island's first spare flop to ``hclk`` on the global placement, and the spare
   check judges it on the routed one, taking either clock for an island within 1 um of the 15 um
   bound (strip2, 15.5 um). The ``dont_touch`` marks of logic spares are not in the DEF; the spare
@@ -878,7 +906,9 @@ with every project script passing, the idle measurement and the failing measurem
 1.4 among them. ``signoff run --release`` of each configuration, one after another on the same
 build, then passed with the record check and ``signoff/pending`` empty (run release-1.7). The
 layouts of releases 1.0 to 1.6 are byte for byte their released ones, release 1.7's is that of run
-6 of run rf64-layout, and ``runs/released.sha256`` now holds it as well.
+6 of run rf64-layout, and ``runs/released.sha256`` now holds it as well. The rules check of that
+time did not judge the trunk nets below the clock gates; the corrected check passes this layout
+(run rules-gates).
 
 .. image:: rf64.png
    :width: 480
@@ -950,3 +980,279 @@ Known weaknesses:
   set to 0, since the script refuses negative power.
 - CI runs release 1.7's flow only through global placement; its routed layout, proofs of the
   routed netlist, idle measurement and sign-off run in ``make signoff``.
+
+Releases 1.1.1 and 1.3.1 to 1.7.1: the reset sampling
+------------------------------------------------------
+
+Releases 1.1.1 and 1.3.1 to 1.7.1 are releases 1.1 and 1.3 to 1.7 with their reset crossings
+mended. Each keeps the function, configuration, outline, ports and pins of its release, apart
+from the edges at which a reset of one domain is seen by the other (*Henan-HIST interface*,
+Resets, and *Henan-HIST integration notes*, Resets). They take the place of releases 1.1 and 1.3
+to 1.7 in ``make signoff``. Release 1.0 is the frozen design, whose RTL and scripts stay as they
+are so that make rebuilds its database, and it keeps the fault.
+
+In releases 1.0 to 1.7 each domain read the other domain's reset assertion in several flops as
+plain data. On ``hclk``, ``u_cdc.core_reset_seen_n``, the output of the reset synchronizer that
+``rst_n`` clears asynchronously, fed the fabric's abort, outstanding, aborted, refused and link
+logic. On ``clk``, ``u_cdc.fabric_reset_seen_n``, the output of the synchronizer that the ``hclk``
+register of ``hresetn`` clears, fed the core's message take, message valid, field load enables
+and status launch. Both fall at any time against the clock that reads them, so at one edge some of
+those flops could take the new value and the others the old one. A READOUT cut off by a core reset
+could then read BUSY 0, DONE 0 and ABORTED 0, a CTRL write that ended at a core reset could be
+neither refused nor started, and a fabric reset could make the core run the previous CLEAR or
+READOUT message again (run reset-crossing).
+
+``eco/reset_crossing/rtl.patch`` adds one flop in each domain that samples the raw term,
+``u_cdc.core_reset_sampled_n`` on ``hclk`` and ``u_cdc.fabric_reset_sampled_n`` on ``clk``, and
+all link, handshake and status logic reads only that flop, so its readers change at one edge. Make
+applies the patch to the copy of every part from release 1.1 on, after the kept-readout patches,
+and to the grade's equivalence reference. In the parts with CORE_RESET (1.4.1 and later),
+``eco/reset_crossing/core_reset.patch``, applied after release 1.4's patch, lets that bit, a single
+flop, read the synchronizer straight, so CORE_RESET is still set at the first or second ``hclk``
+edge after ``rst_n`` falls. CORE_IN_RESET and ABORTED now come one ``hclk`` edge later than in
+releases 1.0 to 1.7, at the second or third edge, and the core sees a fabric reset one ``clk``
+edge later.
+
+Release 1.1.1 is a functional ECO on release 1.0's routed database, as release 1.1 is, from the
+kept-readout patches and the sampling flops. The compare-point script (``eco/cones.py``) now takes
+every point whose cone reads a register that the release lacks and never matches such a cone to a
+routed net, because the 4,096 random patterns had matched one (``u_cdc.events[1]``) to a net that
+read the raw term. A new register that samples a net the release already has takes that net's
+loads on its output, through an inverter where the flop gives QN, so the cones behind the loads
+stay; each sampling flop took three loads. The ECO took 557 compare points and met its goals (run
+crossing-layout).
+
+Release 1.3.1 is the 1 GHz grade with spare cells, placed and routed anew. Release 1.4.1 adds
+STATUS.CORE_RESET in the metal and via layers of release 1.3.1's layout, with the gate table
+``eco/eco2/gates.tsv`` made again for the sampled reset: four logic spares and the ``hclk`` spare
+flop of island south2, 14 nets routed again, and no cell added, removed, resized or moved. Release
+1.4's table on release 1.3's layout stays as ``eco/eco2/gates_release_1.4.tsv``, which runs at
+commit 76c95b8; the build and CI do not read it. Releases 1.5.1, 1.6.1 and 1.7.1 are placed and
+routed anew with the settings of their releases.
+
+The rules check (``scripts/check_rules.py``) walks the clock trunks through every integrated clock
+gate since commit 6c92c4f. It finds the gates by the Liberty's ``clock_gating_integrated_cell``,
+because the kit's gates mark ``GCLK`` as ``USE SIGNAL`` in the LEF, and the check of releases 1.0
+to 1.7 stopped at their 65 to 97 gates without judging the trunk nets below them. On copies of the
+released layouts, checked against their released checksums, releases 1.0, 1.1, 1.3, 1.4, 1.6 and
+1.7 pass the corrected check. Release 1.5 fails the trunk rule, because
+``clknet_2_0__f__06831_`` below ``u_readout.entry[3].u_entry_gate.u_icg`` steps from M6 to M4 and
+M5 around a VDD via stack, 0.404 um in 9 violations (run rules-gates). Release 1.5 as released
+therefore misses the hand-over condition of a clean rules report.
+
+The ECO stage of the layout flow (``flow/eco.tcl``) now finds the clock trunk nets whose wiring
+leaves M6 and M7 away from their pins. It blocks each such piece on its own layer, and M3 to M5
+around it when the net steps down again, routes the net again for up to eight rounds, and then
+takes the blockages out and routes once more. Layouts without such steps are unchanged byte for
+byte. The corrected check failed the first layouts of releases 1.5.1 and 1.7.1: 1.5.1 had two nets
+that stepped down around a supply via's M6 landing, and 1.7.1 joined two buffer pins 2.1 um apart
+on M2, which took the repair four rounds. The released layout of 1.5.1 was repaired on three nets
+in two rounds, and that of 1.7.1 needed no repair (run crossing-layout).
+
+``make signoff`` builds the parts in the order 1.0, 1.1.1, 1.3.1, 1.4.1, 1.5.1, 1.6.1 and 1.7.1,
+each with its release's sign-off configuration. The releases are commit 947cc0d. A clean clone of
+it ran ``make signoff SIGNOFF_ARGS=--record`` in TBD(release-crossing:minutes) minutes and gave
+``SIGNOFF PASS`` for the seven configurations with every project script passing. ``signoff run
+--release`` of each configuration, one after another on the same build, then passed with the
+record check and ``signoff/pending`` empty (run release-crossing). Release 1.0's layout is byte for
+byte as released. ``runs/released.sha256`` holds the layouts of releases 1.1.1 and 1.3.1 to 1.7.1
+in place of those of releases 1.1 and 1.3 to 1.7, whose rows are in the file at commit 167c823,
+and ``make released-check`` compares the rebuilt layouts with it. The views are in the folders of
+their releases: ``build/eco1/handoff/``, ``build/1ghz/handoff/``, ``build/1ghz_eco2/handoff/``,
+``build/compact/handoff/``, ``build/lowpower/handoff/`` and ``build/rf64/handoff/``.
+
+``make reset-crossing`` runs the bench ``tb/reset_crossing_tb.sv`` on the copies of releases 1.1.1
+and 1.4.1. The bench holds two copies of the block in lockstep, the second reading each raw reset
+term 200 ps (``hclk`` side) or 300 ps (``clk`` side) late, and at the edge where the term falls it
+lets one named flop of the first copy take the late copy's next state. Its 50 runs, over the
+readers of both terms in five scenarios, are judged at the ports, and all of them pass on both
+copies. ``make reset-crossing-case`` runs the bench on release 1.4's RTL without the sampling
+flops, where 3 of 14 core-reset runs (ABORTED lost, a CTRL write neither refused nor started, and
+one both refused and started) and 2 of 36 fabric-reset runs (a message that nobody wrote) fail, as
+they must. CI runs both. The rules check's bad case ``tests/cases/rules/gated.def`` has 5.56 um of
+trunk on M3 below a clock gate, which the old check passed and the corrected one fails, and a run
+without the gate's Liberty stops the check (run rules-gates).
+
+The figures below were measured by sign-off and the project's scripts on the development build of
+commit 947cc0d, whose layouts are the rows of ``runs/released.sha256``. Run release-crossing
+rebuilt the same layouts from a clean clone of that commit. The SLVT share of the placed cells is
+that of ``scripts/vt_share`` on each routed DEF. Hold is the lower of the two modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1.1
+     - 1.3.1
+     - 1.4.1
+     - 1.5.1
+     - 1.6.1
+     - 1.7.1
+   * - setup at SS, hold at FF
+     - +80.0, +8.2 ps
+     - +74.3, +10.0 ps
+     - +74.3, +10.0 ps
+     - +87.2, +12.3 ps
+     - +89.5, +9.9 ps
+     - +96.1, +10.1 ps
+   * - cells added, removed, resized, moved; nets rerouted
+     - 549, 220, 49, 0; 1,560 (bounds 1,500 added, 250 removed, 0 moved, 3,000 nets; setup and
+       hold goals met)
+     -
+     - 0, 0, 0, 0; 14 (bounds 0 and 14)
+     -
+     -
+     -
+   * - sign-off's frozen check
+     - release 1.0's ports, pins, pin order, outline and cell places
+     - 1.1.1's ports, pins, pin order and outline
+     - 1.3.1's, with its clock tree and base layers
+     - none; its own slot, die_area_um2 10,386.9
+     - 1.5.1's ports, pins, pin order and outline
+     - 1.4.1's ports, pins, pin order and outline
+   * - throughput per cycle, per ns
+     - 8.0, 7.20
+     - 8.0, 8.0
+     - 8.0, 8.0
+     - 8.0, 8.0
+     - 8.0, 8.0
+     - 8.0, 8.0
+   * - cells synthesized (registers), placed
+     - 18,059 (6,316), 21,895
+     - 18,572 (6,316), 24,627
+     - 18,580 (6,317) for the proofs only, 24,627
+     - 18,580 (6,317), 24,330
+     - 18,598 (6,317), 24,478
+     - 19,168 (6,325), 26,387
+   * - spare islands
+     -
+     - 54, every logic cell within 12.8 um
+     - 54, 5 spares in use
+     - 47, every logic cell within 12.7 um, no island beyond 15 um of logic
+     - 47, every logic cell within 12.8 um, no island beyond 15 um of logic
+     - 60, every logic cell within 12.3 um, no island beyond 15 um of logic
+   * - core skew at SS, FF
+     - 22.3, 12.9 ps
+     - 21.9, 11.8 ps
+     - 21.9, 11.8 ps
+     - 25.4, 18.6 ps
+     - 33.7, 22.5 ps
+     - 66.0, 31.1 ps
+   * - port registers from the mean arrival
+     - 508, none beyond 55.5 ps
+     - 505 within 50 ps
+     - 505 within 50 ps
+     - 508 within 50 ps
+     - 508 within 50 ps
+     - 506 within 50 ps
+   * - static IR drop, VDD and VSS
+     - 1.85%, 1.14%
+     - 1.47%, 1.27%
+     - 1.47%, 1.27%
+     - 1.15%, 1.27%
+     - 0.99%, 1.22%
+     - 1.68%, 1.28% at 3.333 mW per file
+   * - SLVT share synthesized, placed
+     - 4.2%, 5.2%
+     - 2.7%, 2.0%
+     - 2.9%, 2.0%
+     - 2.9%, 2.4%
+     - 2.8%, 2.7%
+     - 2.9%, 3.7%
+   * - rules report: trunk nets, clock gates followed
+     - pass: 80, 65
+     - pass: 77, 65
+     - pass: 77, 65
+     - pass: 96, 65
+     - pass: 75, 81
+     - pass: 66, 97
+   * - trunk repair in the ECO stage
+     - none
+     - none
+     - none
+     - 3 nets, two rounds
+     - none
+     - none
+   * - DRC, LVS, router violations
+     - pass, pass, 0
+     - pass, pass, 0
+     - pass, pass, 0
+     - pass, pass, 0
+     - pass, pass, 0
+     - pass, pass, 0
+   * - line and branch coverage, mutants
+     - 100%; 27 of 30, 18 of 20
+     - 100%; 28 of 30, 18 of 20
+     - 100%; 28 of 30, 18 of 20
+     - 100%; 28 of 30, 18 of 20
+     - 100%; 28 of 30, 18 of 20
+     - 100%; 28 of 30, 18 of 20
+   * - workload power at TT
+     - 73.70 mW
+     - 81.92 mW
+     - 81.92 mW
+     - 81.80 mW
+     - 78.59 mW (at most 81.75 mW)
+     - 107.61 mW (at most 108.41 mW)
+   * - idle power at TT (project's measurement, at most 5 mW from 1.6.1)
+     -
+     -
+     -
+     - 46.90 mW, fails
+     - 3.59 mW
+     - 4.69 mW
+
+Closed with releases 1.1.1 and 1.3.1 to 1.7.1:
+
+- the sampling flops in every part from 1.1.1 on, with CORE_RESET read straight from the
+  synchronizer in 1.4.1 and later, the reset timing in the interface and integration notes, and
+  review item N-1 corrected;
+- the split-edge bench, whose 50 runs pass on the copies of 1.1.1 and 1.4.1 and of which 5 fail on
+  release 1.4 without the sampling flops, both in CI (run reset-crossing);
+- the compare-point script's rule for cones that read a register the release lacks, after its own
+  check on fresh patterns found the missed point, and its move of loads to a new sampling register
+  (run crossing-layout);
+- the rules check through the clock gates with its gated bad case, and its run on the seven
+  released layouts (run rules-gates);
+- the ECO stage's repair of clock trunk nets that leave M6 and M7, which release 1.5.1 needed;
+- release 1.4.1's gate table at 14 nets on release 1.3.1's layout, with release 1.4's table kept;
+- the clean-checkout sign-off of the seven configurations with ``--record`` and ``--release`` (run
+  release-crossing), with the new layouts in ``runs/released.sha256``.
+
+``make reset-crossing`` and ``make reset-crossing-case`` run the bench. The other make targets of
+each part are those of its release above.
+
+Files of releases 1.1.1 and 1.3.1 to 1.7.1:
+
+- ``eco/reset_crossing/``: ``rtl.patch`` (the sampling flops), ``core_reset.patch`` (CORE_RESET
+  on the synchronizer, after release 1.4's patch) and ``crossing.mk`` (the bench's copies and
+  targets);
+- ``tb/reset_crossing_tb.sv``: the split-edge bench;
+- ``eco/cones.py``, the compare-point script with its new rule and move of loads;
+  ``eco/eco2/gates.tsv`` and ``eco/eco2/gates_release_1.4.tsv``; ``scripts/check_rules.py`` with
+  ``tests/cases/rules/gated.def``; and ``flow/eco.tcl`` with the trunk repair;
+- ``runs/reset-crossing.rst``, ``runs/rules-gates.rst``, ``runs/crossing-layout.rst`` and
+  ``runs/release-crossing.rst``.
+
+Known weaknesses:
+
+- Each sampling flop takes an asynchronous term and can itself go metastable. Its readers leave it
+  one cycle of its own clock to resolve, and no MTBF figure has been computed.
+- The reset-crossing bench delays one flop at a time and iterates only the listed readers of each
+  raw term. Two late flops together, a message field split bit by bit, and the other readers named
+  in run reset-crossing are not run, and the bench runs on the copies of 1.1.1 and 1.4.1 alone.
+- The compare-point script's equality still rests on random patterns beside the structural rule: a
+  cone that reads only registers the release has is matched to a routed net by its signature under
+  4,096 patterns. Sign-off's equivalence check proves the final netlist against the patched RTL.
+- The trunk repair blocks the lower layers only where the net's own wire was, so the router can
+  move the wire a track over and need several rounds (four on the first layout of 1.7.1). The
+  stage stops after eight rounds and reports the nets still off M6 and M7, which the rules check
+  then fails.
+- Release 1.3.1's setup at SS is +74.3 ps, 30 ps under release 1.3's layout, and no run record
+  compares the two layouts.
+- Release 1.7.1's core skew at SS is 66.0 ps, against release 1.7's 39.6 ps and within the 80 ps
+  bound. The gates' report puts its file clock pins from -5.8 to +55.1 ps of the registers' mean at
+  SS, the latest at ``u_pipe_7.u_sram.u_macro_hi``, where release 1.7's were within 12.6 ps, and no
+  run record traces the change.
+- Release 1.0 keeps the reset-crossing fault, because its RTL is frozen.
+- Release 1.5 as released fails the corrected rules check; release 1.5.1 takes its place.
