@@ -478,3 +478,27 @@ The copy's RTL is also proved equal to release 1.4's (``make lowpower-rtl-proof`
 with the macro's and the gate's models, which proves the gates as enables, and the rest with each
 wrapper compared at its pins. Three bad copies are told apart by the same proofs
 (``make lowpower-rtl-proof-cases``).
+
+Reset sampling (releases 1.1.1 and 1.3.1 to 1.7.1)
+--------------------------------------------------
+
+The copies with the reset sampling run their releases' benches unchanged, and every run passes on
+the RTL and on both netlists (run release-crossing). ``core_reset_flag`` is the run that holds
+CORE_RESET to the edge where the core reset's assertion first arrives, which is why that bit reads
+the synchronizer straight. The mutant draws catch the same counts and leave the same survivors as
+before, renumbered by the new lines (20 or 21, 23 or 25, 99, and 108 or 109 for the stages above).
+Mutant 108 now delays the fall that the sampling flop takes by one more core edge, which changes
+only timing that the interface leaves free, as before.
+
+A zero-delay run cannot show a split between the readers of a reset indication, so
+``tb/reset_crossing_tb.sv`` models it. Two copies of the block run in step on the same inputs, and
+the second reads the raw indication 200 ps (core reset) or 300 ps (fabric reset) late. At the edge
+where the indication changes, one named flop of the first copy takes the second's next state, so
+that this flop alone sees the reset after the edge. Fifty runs cover the readers of both
+indications in five cases (a READOUT cut by a core reset, a CTRL write ending at that edge, a
+message taken after a CLEAR or a READOUT as ``hresetn`` is low, and a status event launched then),
+each judged at the ports. ``make reset-crossing`` runs them on releases 1.1 and 1.4 with the
+sampling, where all pass, and ``make reset-crossing-case`` on release 1.4 without it, where a lost
+ABORTED, a CTRL write neither refused nor started and a message made from the previous one must
+appear (run reset-crossing). Only one flop is late at a time, and only the listed readers are
+iterated.
