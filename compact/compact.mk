@@ -16,7 +16,7 @@ $(eval $(call patched_copy,$(COMPACT_SRC),$(COMPACT_PATCHES)))
 $(COMPACT_SOURCES): $(COMPACT_SRC)/applied
 
 BENCH_INPUTS = $(COMPACT_SRC)/applied
-HANDOFF_TITLE = henan_hist hand-off views, release 1.5 (compact derivative of the 1 GHz part)
+HANDOFF_TITLE = henan_hist hand-off views, release 1.5.1 (compact derivative of the 1 GHz part)
 HANDOFF_EXTRA = $(BUILD)/handoff/spares.tsv
 HANDOFF_EXTRA_ROWS = spares.tsv 'spare cells: type, clock, island, place, chain, use, clock arrival' -
 

@@ -174,7 +174,7 @@ $(ECO1_VIEWS_DIR)/sdc_%.passed: $(ECO1_HANDOFF_DIR)/$(TOP)_%.sdc $(ECO1_HANDOFF_
 ECO1_HANDOFF_CHECKS = $(addprefix $(ECO1_VIEWS_DIR)/,abstract.passed model.passed sdc_func.passed sdc_shift.passed)
 
 $(ECO1_HANDOFF_DIR)/MANIFEST: $(ECO1_HANDOFF) $(ECO1_HANDOFF_CHECKS) $(ECO1_PNR)/changes.txt
-	{ echo "henan_hist hand-off views, release 1.1 (functional ECO 1)"; \
+	{ echo "henan_hist hand-off views, release 1.1.1 (functional ECO 1 with the reset sampling)"; \
 	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null \
 	      || echo ', built with uncommitted changes')"; \
 	  echo; \

@@ -27,7 +27,7 @@ $(GRADE_SOURCES): $(GRADE_SRC)/applied
 $(EQUIV_RTL): $(REFERENCE_SRC)/applied
 
 BENCH_INPUTS = $(GRADE_SRC)/applied
-HANDOFF_TITLE = henan_hist hand-off views, release 1.3 (1 GHz speed grade with spare cells)
+HANDOFF_TITLE = henan_hist hand-off views, release 1.3.1 (1 GHz speed grade with spare cells)
 HANDOFF_EXTRA = $(BUILD)/handoff/spares.tsv
 HANDOFF_EXTRA_ROWS = spares.tsv 'spare cells: type, clock, island, place, chain' -
 

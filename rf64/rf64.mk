@@ -20,7 +20,7 @@ $(eval $(call patched_copy,$(COMPACT_SRC),$(COMPACT_PATCHES)))
 $(COMPACT_SOURCES): $(COMPACT_SRC)/applied
 
 BENCH_INPUTS = $(COMPACT_SRC)/applied
-HANDOFF_TITLE = henan_hist hand-off views, release 1.7 (low-power part on 64-word register files)
+HANDOFF_TITLE = henan_hist hand-off views, release 1.7.1 (low-power part on 64-word register files)
 HANDOFF_EXTRA = $(addprefix $(BUILD)/handoff/,spares.tsv idle_power.txt sram_gates_SS.rpt sram_gates_TT.rpt sram_gates_FF.rpt)
 HANDOFF_EXTRA_ROWS = spares.tsv 'spare cells: type, clock, island, place, chain, use, clock arrival' - \
     idle_power.txt 'idle power by group, with and without the SRAMs assumed power' TT \

@@ -26,7 +26,7 @@ $(ECO2_SOURCES): $(ECO2_SRC)/applied
 LAST_NETLIST = $(SYNTH_NETLIST)
 
 BENCH_INPUTS = $(ECO2_SRC)/applied
-HANDOFF_TITLE = henan_hist hand-off views, release 1.4 (1 GHz part, functional ECO 2 in the metal layers)
+HANDOFF_TITLE = henan_hist hand-off views, release 1.4.1 (1 GHz part, functional ECO 2 in the metal layers)
 HANDOFF_EXTRA = $(BUILD)/handoff/spares.tsv
 HANDOFF_EXTRA_ROWS = spares.tsv 'spare cells: type, clock, island, place, chain, use, clock arrival' -
 
