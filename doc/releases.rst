@@ -1051,10 +1051,10 @@ in two rounds, and that of 1.7.1 needed no repair (run crossing-layout).
 
 ``make signoff`` builds the parts in the order 1.0, 1.1.1, 1.3.1, 1.4.1, 1.5.1, 1.6.1 and 1.7.1,
 each with its release's sign-off configuration. The releases are commit 947cc0d. A clean clone of
-it ran ``make signoff SIGNOFF_ARGS=--record`` in TBD(release-crossing:minutes) minutes and gave
+it ran ``make signoff SIGNOFF_ARGS=--record`` in 239 minutes, part of them beside other runs, and gave
 ``SIGNOFF PASS`` for the seven configurations with every project script passing. ``signoff run
---release`` of each configuration, one after another on the same build, then passed with the
-record check and ``signoff/pending`` empty (run release-crossing). Release 1.0's layout is byte for
+--release`` of each configuration on the same build, each as soon as its ``--record`` run had
+ended, then passed with the record check and ``signoff/pending`` empty (run release-crossing). Release 1.0's layout is byte for
 byte as released. ``runs/released.sha256`` holds the layouts of releases 1.1.1 and 1.3.1 to 1.7.1
 in place of those of releases 1.1 and 1.3 to 1.7, whose rows are in the file at commit 167c823,
 and ``make released-check`` compares the rebuilt layouts with it. The views are in the folders of

@@ -609,3 +609,36 @@ spare-layout).
      -
      -
      -
+   * - `reset-crossing <reset-crossing.rst>`_
+     - c1e9fdd
+     - the split-edge bench of the reset crossings: 5 of 50 runs fail on release 1.4 without the
+       reset sampling, all 50 pass with it on releases 1.1 and 1.4
+     - not timed
+     -
+     - not timed
+     -
+     -
+     -
+     -
+   * - `crossing-layout <crossing-layout.rst>`_
+     - 8c2c7b0 to 947cc0d
+     - the parts with the reset sampling to routed databases: 1.1.1 as an ECO (549 added, 220
+       removed, 0 moved), 1.3.1, 1.5.1, 1.6.1 and 1.7.1 anew, 1.4.1 in spares (14 nets), with
+       the clock trunk repair
+     - +74.3 to +96.1 (sign-off)
+     - 0
+     - +8.2 to +12.3 (sign-off)
+     - 0
+     - 0 router violations
+     -
+     - 18,059 to 19,168 synthesized
+   * - `release-crossing <release-crossing.rst>`_
+     - 947cc0d
+     - clean-checkout ``make signoff`` of seven configurations, then ``--release`` of each
+     - +74.3 (release 1.3.1, the least, sign-off)
+     - 0
+     - +8.2 (releases 1.0 and 1.1.1, the least, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 19,168 synthesized, 26,387 placed (release 1.7.1)
