@@ -13,6 +13,48 @@ The metal-only change started only once ``scripts/check_released.py`` had found 
 layout equal to row 1.3.1 of ``runs/released.sha256``, which the development build had written,
 and ``make released-check``, the last step, found all seven layouts equal to their rows.
 
+The last lines of the configurations' runs and of ``make released-check``::
+
+   SIGNOFF PASS henan_hist: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS henan_hist_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS henan_hist_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS henan_hist_1ghz_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS henan_hist_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS henan_hist_compact_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS henan_hist_rf64: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   pass 1.0: build/pnr/final.def equals the released layout, sha256 48cd8d681077e9b8...
+   pass 1.1.1: build/eco1/pnr/final.def equals the released layout, sha256 facabf54ed529ac0...
+   pass 1.3.1: build/1ghz/pnr/final.def equals the released layout, sha256 33589f830266e200...
+   pass 1.4.1: build/1ghz_eco2/pnr/final.def equals the released layout, sha256 9766b86279055315...
+   pass 1.5.1: build/compact/pnr/final.def equals the released layout, sha256 6cf62f4f8d09f16a...
+   pass 1.6.1: build/lowpower/pnr/final.def equals the released layout, sha256 e1beaa85efc1481b...
+   pass 1.7.1: build/rf64/pnr/final.def equals the released layout, sha256 21969f81388b2b2d...
+   RELEASED PASS
+
+The rules reports' trunk lines, all three rules passing in each part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - clock nets, trunk nets, gates followed
+     - trunk wire off M6 and M7 away from pins
+   * - 1.0, 1.1.1
+     - 360, 80, 65
+     - 0.000 um
+   * - 1.3.1, 1.4.1
+     - 337, 77, 65
+     - 0.000 um
+   * - 1.5.1
+     - 369, 96, 65
+     - 0.000 um
+   * - 1.6.1
+     - 372, 75, 81
+     - 0.000 um
+   * - 1.7.1
+     - 358, 66, 97
+     - 0.000 um
+
 ``signoff run --release`` of each configuration ran on the same build with a folder of its own,
 each as soon as its ``--record`` run had ended, so the first ones ran beside the rest of ``make
 signoff``. All seven passed with the record check and nothing pending.
